@@ -99,15 +99,17 @@ foreach layer_name {M1 M2 M3 M4} {
   lappend obstructions "    LAYER $layer_name ;" "      RECT 0 0 $width $height ;"
 }
 
-# The top reaches each M4 pin on the spine edge by a via from M5, so M5 is
-# left open over the width of each M4 pin in a strip 0.2 um deep along that
-# edge. The slice's own M5 there lies on the same net as the pin.
+# The top reaches each M4 and M6 pin on the spine edge by a via from M5, so
+# M5 is left open over the width of each such pin in a strip 0.2 um deep
+# along that edge. The slice's own M5 there lies on the same net as the pin.
+# An M6 pin reached from M7 instead would take a via pad on an M7 track that
+# need not lie inside the pin.
 set strip 0.200
 set slots {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M4" && [$box yMin] == 0} {
+      if {[[$box getTechLayer] getName] in {M4 M6} && [$box yMin] == 0} {
         lappend slots [list [$box xMin] [$box xMax]]
       }
     }

@@ -49,8 +49,11 @@ proc first_offset {centre pitch origin} {
 }
 
 # M7 pairs straddle the die centre line, so the clock pin and the trunk in
-# the north and south channels fall between a VDD and a VSS strap.
-set m7_pitch  10.8
+# the north and south channels fall between a VDD and a VSS strap. The pitch
+# is half the M6 one because the M7 straps carry the partitions' and SRAMs'
+# current down from the mesh: at 10.8 um the drop at the tracker SRAMs was
+# 3.5% (run R2c), and M7 carries under 1% of the signal demand.
+set m7_pitch  5.4
 set m7_width  0.544
 set m7_centre [expr {[to_um [expr {[$die xMax] / 2}]] - $m7_pitch / 4}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
@@ -89,9 +92,15 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
 # SRAM grid
 # ----------------------------------------------------------------------------
 
+# An SRAM draws up to 11 mA through its M4 rails, which only one core M5
+# strap of each net crosses. Its own M5 straps cross every rail. The halo
+# stays inside the row halo, because pdngen cuts the core rails under it
+# and would leave the cells beside the SRAM fed along their own pins.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_64x64} \
-  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+  -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.30
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
 # Partition blockages

@@ -233,8 +233,11 @@ the parser sit at the west end beside the context SRAM, the four dispatch banks
 at the centre next to their slices' pin groups, the tracker SRAMs and status
 after them, and the egress registers and fill unit at the east end. Ingress
 and ``rst_n`` pins are on the west edge, egress and fill pins on the east edge,
-scan inputs on the west and scan outputs on the east edge, and ``clk`` at the
-middle of the north edge.
+and ``clk`` at the middle of the north edge. Each partition's scan inputs and
+outputs are on the edge nearer to its scan pins (west for ``u_slice0`` and
+``u_slice2``, east for ``u_slice1`` and ``u_slice3``), so that no scan wire
+crosses the die. The spine's own chains start on the west and end on the
+east edge.
 
 5.3 Layers
 ----------

@@ -70,21 +70,50 @@ place_pin -pin_name clk -layer M7 -location [list [to_um $clock_x] [to_um [$die 
   -pin_size {0.032 0.256} -force_to_die_boundary
 
 # ----------------------------------------------------------------------------
-# West edge: ingress, reset and scan inputs
+# Scan ports by partition side
 # ----------------------------------------------------------------------------
 
-set west_pins [concat rst_n scan_en [bus_bits scan_in] ingress_valid ingress_ready \
+# A partition's chain ends take the die edge nearer to its scan pins, so
+# that no scan wire crosses the die (run R2c lost 90 ps in flat timing on
+# scan_in[17], which ran from the west edge to u_slice3). The spine's own
+# chains start at the west edge and end at the east edge.
+proc partition_side {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "tdf_slice"} continue
+    set die_centre [expr {[[[ord::get_db_block] getDieArea] xCenter]}]
+    lassign [$iterm getAvgXY] found x y
+    return [expr {$x < $die_centre ? "west" : "east"}]
+  }
+  return ""
+}
+
+set scan_ports [dict create west {} east {}]
+foreach name [concat [bus_bits scan_in] [bus_bits scan_out]] {
+  set side [partition_side $name]
+  if {$side eq ""} {
+    set side [expr {[string match scan_in* $name] ? "west" : "east"}]
+  }
+  dict lappend scan_ports $side $name
+}
+
+# ----------------------------------------------------------------------------
+# West edge: ingress, reset and scan ports
+# ----------------------------------------------------------------------------
+
+set west_pins [concat rst_n scan_en [dict get $scan_ports west] ingress_valid ingress_ready \
   [bus_bits ingress_header]]
 place_edge_pins $west_pins west [expr {$spine_bottom + $pin_keepout}] [expr {$spine_top - $pin_keepout}]
 
 # ----------------------------------------------------------------------------
-# East edge: egress, reject, fill and scan outputs
+# East edge: egress, reject, fill and scan ports
 # ----------------------------------------------------------------------------
 
 set east_pins [concat egress_valid egress_ready [bus_bits egress_header] [bus_bits egress_reject] \
   fill_req_valid fill_req_ready [bus_bits fill_req_data] \
   fill_rsp_valid [bus_bits fill_rsp_tag] fill_rsp_error [bus_bits fill_rsp_data] \
-  [bus_bits scan_out]]
+  [dict get $scan_ports east]]
 place_edge_pins $east_pins east [expr {$spine_bottom + $pin_keepout}] [expr {$spine_top - $pin_keepout}]
 
 # ----------------------------------------------------------------------------

@@ -81,6 +81,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_tap_repair.rpt
 
+# The new routes of the hold buffers left spine scan paths under the margin
+# again (run R3: -4.9 ps at FF on QN to SI between two clock-gate groups),
+# so hold is repaired once more on them.
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators -digits 1
 source $::env(PROJECT_ROOT)/flow/common/report_corners.tcl

@@ -59,7 +59,12 @@ $(WORK)/$(LEVEL).flow.sdc: $(SDC)
 	mkdir -p $(WORK)
 	echo "source $(PROJECT_ROOT)/constraints/$(LEVEL).func.sdc" > $@
 
+# The top's synthesized database keeps the partition abstract that was read
+# with it, so it is written again whenever the abstract is newer.
 synth: $(WORK)/$(LEVEL).flow.sdc
+	if [ "$(LEVEL)" = tdf_top ] && [ $(VIEWS)/tdf_slice.lef -nt $(RESULTS)/1_synth.odb ]; then \
+	  rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; \
+	fi
 	$(ORFS) synth
 	@grep -E "Chip area|cells$$" $(REPORTS)/synth_stat.txt | tail -2
 

@@ -31,6 +31,7 @@ R1          ``r1_slice_route.rst``       partition scan, clock tree, routing and
 R2a to R2c  ``r2_top_route_early.rst``   top level routed on early partition views
 R3          ``r3_top_route.rst``         top level on the routed partition views, stopped
 S1          ``s1_signoff.rst``           first sign-off of both levels and the own checks
+R4          ``r4_slice_route.rst``       partition with widened M6 pins, routed and signed off
 ==========  ===========================  =========================================
 
 The layout pictures are made by ``scripts/layout_picture.py`` from the DEF of

@@ -48,16 +48,24 @@ proc first_offset {centre pitch origin} {
   return [expr {fmod(fmod($centre - $origin, $pitch) + $pitch, $pitch)}]
 }
 
-# M7 pairs straddle the die centre line, so the clock pin and the trunk in
-# the north and south channels fall between a VDD and a VSS strap. The pitch
-# is half the M6 one because the M7 straps carry the partitions' and SRAMs'
-# current down from the mesh: at 10.8 um the drop at the tracker SRAMs was
-# 3.5% (run R2c), and M7 carries under 1% of the signal demand.
-set m7_pitch  5.4
+# M7 pairs straddle the clock pin, so the pin and the trunk in the north and
+# south channels fall between a VDD and a VSS strap. The pitch is about half
+# the M6 one because the M7 straps carry the partitions' and SRAMs' current
+# down from the mesh: at 10.8 um the drop at the tracker SRAMs was 3.5% (run
+# R2c), and M7 carries under 1% of the signal demand. Every strap is centred
+# on an M7 track and the pitch is a whole number of tracks, so that the track
+# beside each edge keeps its spacing. Straps off the track grid left signal
+# wires 2 nm into them at the partition edges (run R4 at a 5.4 um pitch).
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridPatternX 0] \
+  m7_track_offset m7_track_count m7_track_pitch
+set m7_tracks 84
+set m7_pitch  [to_um [expr {$m7_tracks * $m7_track_pitch}]]
 set m7_width  0.544
-set m7_centre [expr {[to_um [expr {[$die xMax] / 2}]] - $m7_pitch / 4}]
+set clock_x   [expr {$m7_track_offset + (([$die xMax] / 2 - $m7_track_offset) / $m7_track_pitch) * $m7_track_pitch}]
+set m7_centre [expr {$clock_x - $m7_tracks / 4 * $m7_track_pitch}]
+set m7_offset [expr {($m7_centre - [$core xMin]) % ($m7_tracks * $m7_track_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset [first_offset $m7_centre $m7_pitch [to_um [$core xMin]]] \
+  -pitch $m7_pitch -offset [to_um $m7_offset] \
   -starts_with POWER -extend_to_boundary
 
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \

@@ -303,7 +303,10 @@ register stages and one edge at which every register sees it.
 ================
 
 The top's grid has M1 and M2 rails in the spine and channels, M5 and M6 straps
-in the spine, M7 straps over the whole die and an M8 and M9 mesh. A partition
+in the spine, M7 straps over the whole die and an M8 and M9 mesh. The M7
+straps are 0.544 um wide and repeat every 5.376 um (84 tracks), centred on M7
+tracks. Each spine SRAM has its own M5 straps every 1.08 um across its M4
+rails, with a halo of 0.54 um, inside the 1.08 um row halo. A partition
 has M1 and M2 rails and M5 and M6 straps, and its M6 straps, kept out of the
 reserved bands, are its supply pins. Each supply has a bump on a 45 um square
 grid, and each bump feeds the M9 straps under its 16 um pad.
@@ -311,6 +314,9 @@ grid, and each bump feeds the M9 straps under its 16 um pad.
 Static IR drop is at most 3% per rail, shared as 2.0% at the top and 1.0% in a
 partition, because the drops of the two levels add. IR analysis uses 6 mW per
 256 x 128 SRAM, 3.5 mW per 256 x 64 SRAM and 2 mW per 64 x 64 two-port SRAM.
+Note that ``signoff`` takes an SRAM's power from its Liberty view at the bench
+workload instead, which gives 7.9 mW per tracker SRAM and 6.5 mW for the
+context SRAM (run R2c), so the top's grid is sized for those figures.
 
 Scan is full, with ``SDFHx*`` flip-flops swapped in and stitched by location by
 the project's own script. The top has 20 chains: 0 to 3 through the spine and

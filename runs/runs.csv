@@ -7,3 +7,4 @@ tdf_top,R2b,route,-18.8,-50.7,10.0,0,0,3306,f1888c0
 tdf_top,R2c,final,14.7,0.0,4.9,0,0,3292,f1888c0
 tdf_top,R3,route (stopped),3.5,0.0,-4.9,0,344,,f1888c0
 tdf_slice,R4,final,10.5,0.0,3.6,0,2,6191,8556389
+tdf_top,R4,route (stopped),-6.4,-75.3,10.0,0,55,,2aea760

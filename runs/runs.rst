@@ -32,6 +32,7 @@ R2a to R2c  ``r2_top_route_early.rst``   top level routed on early partition vie
 R3          ``r3_top_route.rst``         top level on the routed partition views, stopped
 S1          ``s1_signoff.rst``           first sign-off of both levels and the own checks
 R4          ``r4_slice_route.rst``       partition with widened M6 pins, routed and signed off
+R4, R5     ``r5_top_route.rst``         top level on the final partition views, with the new grid
 ==========  ===========================  =========================================
 
 The layout pictures are made by ``scripts/layout_picture.py`` from the DEF of

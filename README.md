@@ -12,7 +12,7 @@ The whole design has 16 SRAMs.
 
 ![Routed partition](runs/tdf_slice_routed.png)
 
-The picture shows the routed partition `tdf_slice` (run `R1`), with the tag
+The picture shows the routed partition `tdf_slice` (run `R4`), with the tag
 array at the west edge, the two data banks at the east edge and the spine-edge
 pins at the bottom. M1 rails are dark red, M4 cyan and M5 green.
 
@@ -33,18 +33,18 @@ bench figures come from the sign-off run of `R1`.
 | Throughput, burst to one slice | 1 header per cycle | 1.000 | bench `burst` |
 | Hit latency without contention | at most 14 cycles | 13 | bench `workload` |
 | Line and branch coverage | 90% | 100% / 100%, both levels | `signoff` coverage |
-| Setup at SS, partition, routed | no violation | +4.1 ps | `signoff`, run `R1` |
-| Hold at FF, partition, routed | no violation | +6.3 ps | `signoff`, run `R1` |
+| Setup at SS, partition, routed | no violation | +10.5 ps | `signoff`, run `R4` |
+| Hold at FF, partition, routed | no violation | +3.6 ps | `signoff`, run `R4` |
 | Setup at SS / hold at FF, top, routed on early views | no violation | -2.4 / +4.9 ps | `signoff`, run `R2c`, pending |
 | Flat timing across both levels, SS / FF | no violation | setup -89.9 ps (scan inputs in the functional mode) / hold +4.9 ps | own check, runs `R1` and `R2c`, pending |
-| Static IR drop, partition | 1.0% | 0.69% | `signoff`, run `R1` |
+| Static IR drop, partition | 1.0% | 0.69% | `signoff`, run `R4` |
 | Static IR drop, top | 2.0% | 3.50% VDD, 3.06% VSS | `signoff`, run `R2c`, pending |
 | Insertion delay | at most 600 ps | 455 ps | own check, runs `R1` and `R2c` |
 | Skew across the domain | at most 100 ps | 103.4 ps at SS, 69.5 ps at FF | own check, runs `R1` and `R2c`, pending |
 | H-tree tap spread at SS | at most 15 ps | 1.0 ps | own check, runs `R1` and `R2c` |
 | Hold buffers, share of cell area, partition / top | under 10% | 6.44% / 6.71% | own check, runs `R1` and `R2c` |
 | SLVT cells, partition / top | at most 35% | 16.3% / 10.2% | own check, runs `R1` and `R2c` |
-| Partition routing and DRC | no marker | 9 router markers, 6 DRC | `signoff`, run `R1`, pending |
+| Partition routing and DRC | no marker | 2 router markers, 0 DRC | `signoff`, run `R4`, routing pending |
 | Partition start utilization | 52% | 52.0% | run `R1` |
 | Partition aspect | about 3:2 | 1.28 (4:3) | run `R1`, pending |
 | Channel between partitions | at most 12 um | 10.80 um | run `P2` |

@@ -61,3 +61,108 @@ fraction of a track. The VSS strap at 25.054 um overlapped the wire on track
 straps, and R2c routed without a marker. The straps are now centred on M7 tracks at 84 tracks (5.376 um), so
 that the track beside each edge keeps its spacing, and R4 was stopped in its
 sixth iteration.
+
+3 Run R5
+========
+
+Run R5 (commit ``72fb31f``, ``make -f flow/flow.mk LEVEL=tdf_top
+WORK=build/flow/tdf_top_r5 NUM_CORES=6 final``) differs from R4 only in the
+M7 straps. It took about 80 minutes, of which detailed routing took 56. The
+flow was stopped by hand in detailed routing's seventh iteration, which
+turned out to be its last: the router had written its database with no
+marker. The remaining steps (fill, final report, GDS) were run by the same
+command with ``NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=5``, which found the
+route done and left it as it was. The slack at each stage is given below.
+
+==================  ===========  ==========  ==========  ==========
+Stage               SS setup     FF hold     Overflow    Markers
+==================  ===========  ==========  ==========  ==========
+clock tree          +7.1 ps      +4.3 ps
+global route        +11.4 ps     +10.1 ps    0
+final, extracted    +6.1 ps      +6.0 ps                 0
+``signoff``         +6.1 ps      +6.0 ps                 0
+==================  ===========  ==========  ==========  ==========
+
+Detailed routing went from 6,999 markers to 940, 635, 37, 30, 30 and 0. The
+tree matched the spine to the routed partition latency: spine registers at
+374.5 ps and partition registers at 380.1 ps (SS, underated) after the tap
+correction on the global routes.
+
+4 Sign-off
+==========
+
+``signoff run signoff/tdf_top.toml`` on R5 passed 23 checks, among them
+timing at every corner and mode, lvs, equiv, gatesim, bench, coverage,
+mutants, routing and ir. The figures are given below.
+
+==========================  ===================
+Figure                      Value
+==========================  ===================
+Setup at SS                 +6.1 ps
+Hold at FF                  +6.0 ps
+IR drop VDD / VSS           1.58% / 1.37%
+Power (bench workload)      38.8 mW
+Placed cells                20,926
+Clock latency               342 ps
+Clock skew (top registers)  44 ps
+Router markers              0
+DRC errors                  259
+==========================  ===================
+
+It failed on these:
+
+.. code-block:: text
+
+   drc | rule/M5.S.2 fail 192 of 'Min. vertical spacing between M5 : 40nm'
+         at (170.70, 95.98) in tdf_top, (170.70, 95.99) in tdf_top ...
+   drc | rule/V4.S.1-2-3 fail 53 of 'Min. spacing between V4 : 33nm'
+         at (29.39, 152.34) in tdf_top ...
+   drc | rule/V5.S.1-2-3 fail 14 of 'Min. spacing between V5 : 33nm'
+   clocks | slew/func/TT fail 61.027 ps (at most 60),
+         u_context.stage4_reason[2]$_DFF_P_/CLK; 2 of 4065 pins over
+
+Every DRC marker lies at a partition's spine edge (y = 96.0 um below the
+spine, 152.1 to 152.4 um above it), in the 0.2 um strip where the abstract
+opens M5 over the pins. The router saw no marker there, so the likely cause,
+not yet confirmed, is the partition's own M5 and V4 and V5 cuts in that strip,
+which the abstract does not show. The clock slew is over at two pins of one
+leaf net, one of whose sinks was moved 47 um to a nearer leaf after the
+tree. The stale pending rows of the macros LEF, the port slack and the IR
+drop were removed, as ``signoff`` asks. Each miss stands in
+``signoff/pending``.
+
+The routed top is shown in ``tdf_top_routed.png`` (M6 and M7: the H-tree's
+trunk and legs and the spine's wiring). The power and IR figures are
+estimates, because the SRAMs' power is only what their Liberty views state.
+
+The scan shift simulation of the R5 netlist with the R4 partition passed all
+20 chains in 2,098 cycles, and failed on a copy with a cut chain.
+
+5 Own checks
+============
+
+``make -f scripts/signoff/signoff.mk own-checks`` on R4 and R5 gave these
+results (``build/own/summary.txt``):
+
+.. code-block:: text
+
+   flat_timing SS func      FAIL     WNS / TNS setup -7.5 / -39.1 ps, hold 22.0 / 0.0 ps
+   flat_timing SS shift     PASS     WNS / TNS setup 5586.6 / 0.0 ps, hold 22.0 / 0.0 ps
+   flat_timing FF func      PASS     WNS / TNS setup 166.5 / 0.0 ps, hold 2.9 / 0.0 ps
+   flat_timing FF shift     PASS     WNS / TNS setup 5762.4 / 0.0 ps, hold 2.9 / 0.0 ps
+   insertion_delay SS func  PASS     insertion delay 421.8 ps, limit 600 ps
+   clock_skew SS func       PASS     skew 81.5 ps, limit 100 ps
+   clock_skew FF func       PASS     skew 52.8 ps, limit 100 ps at SS only
+   tap_spread SS func       PASS     tap spread 1.5 ps, limit 15 ps
+   slvt_share               PASS     SLVT tdf_slice 16.3%, tdf_top 10.0%, limit 35%
+   hold_share               PASS     hold cells tdf_slice 6.44%, tdf_top 6.85%, limit under 10%
+   partition_outline        FAIL     utilization 54.9%, aspect 1.276, channels 10.80 and 10.80 um
+
+Against R1 and R2c, the scan input paths no longer appear among the worst
+(the scan ports moved, and the spine is balanced to the routed partition
+latency), and the skew at SS fell from 103.4 to 81.5 ps. Flat setup misses
+by 7.5 ps on ``fill_req_ready``: the port's budget refers to a fill-queue
+register clocked at 393.1 ps, and the capturing register of the same queue
+is clocked at 313.5 ps. The top alone met the port with its view of the
+tree. Flat FF hold is +2.9 ps, 3.1 ps less than the top alone and 0.7 ps less
+than the partition alone.

@@ -8,3 +8,4 @@ tdf_top,R2c,final,14.7,0.0,4.9,0,0,3292,f1888c0
 tdf_top,R3,route (stopped),3.5,0.0,-4.9,0,344,,f1888c0
 tdf_slice,R4,final,10.5,0.0,3.6,0,2,6191,8556389
 tdf_top,R4,route (stopped),-6.4,-75.3,10.0,0,55,,2aea760
+tdf_top,R5,final,6.1,0.0,6.0,0,0,3302,72fb31f

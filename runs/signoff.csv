@@ -9,10 +9,10 @@ tdf_slice,core_area_um2,10440.7
 tdf_slice,die_area_um2,10503.2
 tdf_slice,excepted_endpoints,0
 tdf_slice,exceptions,2
-tdf_slice,hold_slack_ns,0.006293
+tdf_slice,hold_slack_ns,0.003599
 tdf_slice,period_ns,0.941
-tdf_slice,power_mw,26.1495
-tdf_slice,setup_slack_ns,0.004118
+tdf_slice,power_mw,26.1511
+tdf_slice,setup_slack_ns,0.010545
 tdf_slice,synth_cells,17356
 tdf_slice,timed_endpoints,17052
-tdf_slice,wire_length_um,148986
+tdf_slice,wire_length_um,149007

@@ -20,12 +20,11 @@ pins at the bottom. M1 rails are dark red, M4 cyan and M5 green.
 
 Figures come from the runs named in the last column, whose commits stand in
 [runs/runs.csv](runs/runs.csv); [runs/runs.rst](runs/runs.rst) has the records.
-The routed partition is run `R1` (commit `41aaa70`), signed off by
-`signoff run signoff/tdf_slice.toml`. Top-level and flat figures come from run `R2c`
-(commit `f1888c0`), which was routed on early partition views, judged by
-`signoff` and the own checks together with `R1` (record `S1`, commit
-`334d0b0`). They are estimates until the top is routed on the final views. The
-bench figures come from the sign-off run of `R1`.
+The routed partition is run `R4` (commit `8556389`) and the top level, routed
+on the partition's final views, is run `R5` (commit `72fb31f`). Each was
+judged by `signoff run signoff/NAME.toml`, and both together by the own
+checks (records `r4_slice_route.rst` and `r5_top_route.rst`). The bench
+figures come from the sign-off runs of both levels.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,17 +34,18 @@ bench figures come from the sign-off run of `R1`.
 | Line and branch coverage | 90% | 100% / 100%, both levels | `signoff` coverage |
 | Setup at SS, partition, routed | no violation | +10.5 ps | `signoff`, run `R4` |
 | Hold at FF, partition, routed | no violation | +3.6 ps | `signoff`, run `R4` |
-| Setup at SS / hold at FF, top, routed on early views | no violation | -2.4 / +4.9 ps | `signoff`, run `R2c`, pending |
-| Flat timing across both levels, SS / FF | no violation | setup -89.9 ps (scan inputs in the functional mode) / hold +4.9 ps | own check, runs `R1` and `R2c`, pending |
-| Static IR drop, partition | 1.0% | 0.69% | `signoff`, run `R4` |
-| Static IR drop, top | 2.0% | 3.50% VDD, 3.06% VSS | `signoff`, run `R2c`, pending |
-| Insertion delay | at most 600 ps | 455 ps | own check, runs `R1` and `R2c` |
-| Skew across the domain | at most 100 ps | 103.4 ps at SS, 69.5 ps at FF | own check, runs `R1` and `R2c`, pending |
-| H-tree tap spread at SS | at most 15 ps | 1.0 ps | own check, runs `R1` and `R2c` |
-| Hold buffers, share of cell area, partition / top | under 10% | 6.44% / 6.71% | own check, runs `R1` and `R2c` |
-| SLVT cells, partition / top | at most 35% | 16.3% / 10.2% | own check, runs `R1` and `R2c` |
+| Setup at SS / hold at FF, top, routed | no violation | +6.1 / +6.0 ps | `signoff`, run `R5` |
+| Flat timing across both levels, SS / FF | no violation | setup -7.5 ps (`fill_req_ready` into the fill queue) / hold +2.9 ps | own check, runs `R4` and `R5`, pending |
+| Static IR drop, partition | 1.0% | 0.69% (estimate: SRAM power from their Liberty views) | `signoff`, run `R4` |
+| Static IR drop, top | 2.0% | 1.58% VDD, 1.37% VSS (estimate: SRAM power from their Liberty views) | `signoff`, run `R5` |
+| Insertion delay | at most 600 ps | 422 ps | own check, runs `R4` and `R5` |
+| Skew across the domain | at most 100 ps | 81.5 ps at SS, 52.8 ps at FF | own check, runs `R4` and `R5` |
+| H-tree tap spread at SS | at most 15 ps | 1.5 ps | own check, runs `R4` and `R5` |
+| Hold buffers, share of cell area, partition / top | under 10% | 6.44% / 6.85% | own check, runs `R4` and `R5` |
+| SLVT cells, partition / top | at most 35% | 16.3% / 10.0% | own check, runs `R4` and `R5` |
 | Partition routing and DRC | no marker | 2 router markers, 0 DRC | `signoff`, run `R4`, routing pending |
 | Partition start utilization | 52% | 52.0% | run `R1` |
+| Top routing and DRC | no marker | 0 router markers, 259 DRC at the partitions' spine edges | `signoff`, run `R5`, drc pending |
 | Partition aspect | about 3:2 | 1.28 (4:3) | run `R1`, pending |
 | Channel between partitions | at most 12 um | 10.80 um | run `P2` |
 
@@ -54,18 +54,20 @@ bench figures come from the sign-off run of `R1`.
 Closed: the specification and plan, the protocol models, the RTL of both
 levels at full size (`MISS_ENTRIES` = 24), the reference model and
 self-checking testbench (lock, design, bench, coverage and mutants pass at
-both levels), constraints by mode, scan insertion with all 20 chains shifting in the
-routed netlists (record `S1`), and the partition routed to GDS with its
-sign-off run. The RTL is frozen at commit
-`41aaa70`, with the partition outline fixed at 115.776 x 90.72 um and the die
-at 253.152 x 248.40 um (Implementation Plan, section 5.1).
+both levels), constraints by mode, scan insertion with all 20 chains shifting
+in the routed netlists, both levels routed to GDS with a full sign-off run
+each, and the top's IR drop, skew, insertion delay, tap spread, hold-buffer
+and SLVT shares. The RTL is frozen at commit `41aaa70`, with the partition
+outline fixed at 115.776 x 90.72 um and the die at 253.152 x 248.40 um
+(Implementation Plan, section 5.1).
 
-Open: the partition's nine router markers at three M6 pins and one data-bank
-pin; the top routed on the final partition views (run `R3` stopped at 344
-router markers at the partitions' M6 pins) with its full sign-off run,
-including drc, lvs and the function checks; the top's IR drop; flat setup at
-SS on the scan inputs; and the skew at SS. Each stands in `signoff/pending`
-with its figure. The design is not signed off.
+Open, each in `signoff/pending` with its figure: the partition's two router
+markers (the partition's sign-off is OPEN on them); 259 DRC errors of the top
+at the partitions' spine edges (M5 and via spacing); the clock slew at the
+typical corner at two top-level pins (61.0 ps against 60 ps); flat setup at
+SS on `fill_req_ready` (-7.5 ps); and the partition aspect. `make signoff` has
+not been run end to end from a clean checkout; its steps were run one by one
+in the build folder. The design is not signed off.
 
 ## Use
 

@@ -16,3 +16,20 @@ tdf_slice,setup_slack_ns,0.010545
 tdf_slice,synth_cells,17356
 tdf_slice,timed_endpoints,17052
 tdf_slice,wire_length_um,149007
+tdf_top,bench_cycles,2452
+tdf_top,bench_hit_headers_per_cycle,1
+tdf_top,bench_hit_latency_cycles,13
+tdf_top,bench_one_slice_headers_per_cycle,1
+tdf_top,bench_transfers_held_by_stalled_egress,72
+tdf_top,cell_area_um2,3302.33
+tdf_top,core_area_um2,61804.3
+tdf_top,die_area_um2,62883
+tdf_top,excepted_endpoints,0
+tdf_top,exceptions,2
+tdf_top,hold_slack_ns,0.006003
+tdf_top,period_ns,0.941
+tdf_top,power_mw,143.442
+tdf_top,setup_slack_ns,0.006073
+tdf_top,synth_cells,15871
+tdf_top,timed_endpoints,19868
+tdf_top,wire_length_um,250157

@@ -61,8 +61,8 @@ and SLVT shares. The RTL is frozen at commit `41aaa70`, with the partition
 outline fixed at 115.776 x 90.72 um and the die at 253.152 x 248.40 um
 (Implementation Plan, section 5.1).
 
-Open, each in `signoff/pending` with its figure: the partition's two router
-markers (the partition's sign-off is OPEN on them); 259 DRC errors of the top
+Both levels' sign-off runs end SIGNOFF OPEN: everything that fails stands in
+`signoff/pending` with its figure. Open: the partition's two router markers; 259 DRC errors of the top
 at the partitions' spine edges (M5 and via spacing); the clock slew at the
 typical corner at two top-level pins (61.0 ps against 60 ps); flat setup at
 SS on `fill_req_ready` (-7.5 ps); and the partition aspect. `make signoff` has

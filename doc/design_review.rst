@@ -59,6 +59,26 @@ R16     minor       Transfers taken while ``rst_n`` travels to the logic    The 
 R17     minor       SRAM inputs need about five hold buffers each, half     Regfile write masks tied, ``HB*`` delay cells         hold-buffer share script, flat timing
                     the top's hold budget; boundary hold has about 10 ps    allowed, boundary registers within about 10 ps
                     of margin
+R18     serious     The height floor of R8 holds 3.36 um halos above and    SRAM columns span the core height, halos on the pin   partition run R6, own outline check,
+                    below the tag array, whose pins all lie on one          sides only, width from 52% of the frozen area,        ``die_area_um2`` goal at both levels
+                    vertical edge, so the halos serve nothing and the       aspect 1.46
+                    aspect is 1.28 against about 3:2
+R19     serious     The top drops vias onto M4 and M6 spine-edge pins at    Pins on M5 tracks touching the edge, met end-on by    top run R7, ``signoff`` drc and routing at
+                    the boundary, beside the partition's own M5 and cuts    the top's M5, and the abstract shows the partition's  the top
+                    that the abstract hides (259 DRC errors in R5), and     own shapes along that edge
+                    mirrored copies' M4 pins lie off the top's M4 tracks
+R20     serious     At 312 rows the one-row inset leaves an 83.70 um core,  314 rows (84.78 um), a core of 312 rows, SRAM         partition run R6, flow through placement in
+                    shorter than the 84 um SRAM columns, and the macro      origins on the 0.048 um grid, no vertical macro halo  CI
+                    placer stops (MPL-0006)
+R21     minor       Pins spread evenly along the edge fall under the        The pin script skips the windows of all three         floorplan check in CI, partition run R6,
+                    partition's own M5 straps (the cause of R4's second                                                           top run R7
+                    router marker) and under the ends of the spine's M5
+                    straps at two phases
+R22     minor       M3 pins would lie 0.012 um off the top's M3 tracks,     No M3 pins                                            floorplan check in CI (pins on M5 only)
+                    because the origins align only M5 and M6
+R23     minor       At 314 rows no band of whole M6 tracks is symmetric     Bands are boxes symmetric in database units, and the  floorplan check in CI, seen to fail on an
+                    about the centre line, and the floorplan check still    check follows the new outline                         asymmetric band
+                    holds the 90.72 um floor
 S1      serious     A 2 MB page owned by A is given to B and one 4 KB       ``PAGE_INV`` carries a page size, goes to all four    ``invalidate``, message model
                     invalidation is sent: entries of its other 4 KB pages   slices, clears every covered entry, marks every
                     stay cached in other slices and still pass A            covered fill, and is acknowledged after all four
@@ -80,6 +100,11 @@ A1      moderate    The plan's 160-bit dispatch bus would carry 93 bits     The 
                     that the slice never reads, which are unread inputs     uses (Interface, section 8.2)
                     or padding
 ======  ==========  ======================================================  ====================================================  ===========================================
+
+Findings R18 to R23 come from a review of the floorplan revision that
+followed the first full pass (partition run R4, top run R5), which missed the
+partition aspect and left 259 DRC errors at the spine edges. Each was checked
+against the SRAM and technology abstracts and the flow scripts.
 
 Findings S1 to S4 come from a second reading of the plan against the
 requirements, with no run behind them. Each was confirmed by working its case

@@ -6,7 +6,8 @@ SHELL        := /bin/bash
 LEVEL        ?= tdf_slice
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME    ?= /opt/orfs/flow
-NUM_CORES    ?= 4
+# Every stage runs at this thread count, so that a run repeats exactly.
+override NUM_CORES := 8
 OPENROAD     ?= openroad
 
 WORK    ?= $(PROJECT_ROOT)/build/flow/$(LEVEL)
@@ -145,8 +146,9 @@ check-floorplan: $(OBJECTS)/vars.tcl
 	grep -E "^(INFO|PASS|FAIL)" $(CHECKS)/floorplan.log
 	grep -q "^PASS floorplan" $(CHECKS)/floorplan.log
 
-# The same check on copies whose tag array is turned to R0 and one of whose
-# scan flip-flops has lost its scan input must fail, for both reasons.
+# The same check on copies whose tag array is turned to R0, one of whose
+# scan flip-flops has lost its scan input and one of whose M6 bands has moved
+# must fail, for each reason.
 check-floorplan-selftest: $(OBJECTS)/vars.tcl
 	mkdir -p $(CHECKS)/selftest
 	$(CHECK_ENV) SELFTEST=$(CHECKS)/selftest $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan_fault.tcl > $(CHECKS)/selftest_fault.log 2>&1
@@ -156,7 +158,8 @@ check-floorplan-selftest: $(OBJECTS)/vars.tcl
 	! grep -q "^PASS floorplan" $(CHECKS)/selftest.log
 	grep -q "^FAIL tag array .* orientation R0, expected MY" $(CHECKS)/selftest.log
 	grep -q "^FAIL chain [0-9]* breaks after" $(CHECKS)/selftest.log
-	@echo "PASS selftest: the floorplan check rejects a tag array turned to R0 and a cut scan chain"
+	grep -q "^FAIL M6 band at .* has no mirror image" $(CHECKS)/selftest.log
+	@echo "PASS selftest: the floorplan check rejects a tag array turned to R0, a cut scan chain and an asymmetric M6 band"
 
 # ----------------------------------------------------------------------------
 # Scan

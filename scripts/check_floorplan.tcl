@@ -71,8 +71,16 @@ if {$level eq "tdf_slice" && abs($utilization - $target) > $tolerance} {
   fail [format "utilization %.1f%% is outside %.0f +/- %.0f%%" $utilization $target $tolerance]
 }
 
-if {$level eq "tdf_slice" && $height < 90.72 - 0.0005} {
-  fail "height $height um is below 90.72 um"
+# The core, one row less at the north and south edges, must hold the tag
+# array, in the fewest whole rows.
+if {$level eq "tdf_slice"} {
+  set row_um     [microns $block [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set tag_height [microns $block [[[$block getDataBase] findMaster fakeram_256x128] getHeight]]
+  set rows       [expr {int(round($height / $row_um))}]
+  set needed     [expr {int(ceil($tag_height / $row_um - 1e-6)) + 2}]
+  if {$rows != $needed} {
+    fail "height of $rows rows, expected $needed for a [format %.2f $tag_height] um tag array"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -199,7 +207,8 @@ if {$level eq "tdf_slice"} {
     }
   }
   set banks [lsort -integer -index 0 $banks]
-  if {[llength $banks] != 2 || [lindex $banks 0 1] != [lindex $banks 1 0]} {
+  if {[llength $banks] != 2 || [lindex $banks 1 0] < [lindex $banks 0 1] ||
+      [lindex $banks 1 0] - [lindex $banks 0 1] > round(0.2 * $dbu)} {
     fail "the data banks are not stacked"
   }
 
@@ -227,9 +236,26 @@ if {$level eq "tdf_slice"} {
 # Pins
 # ----------------------------------------------------------------------------
 
+# Signal pins are M5 shapes on M5 tracks touching the south edge, between
+# the SRAM columns, and two M5 pitches clear of the partition's M5 straps.
 if {$level eq "tdf_slice"} {
-  set m4_tracks [track_positions $block M4 y]
-  set m6_tracks [track_positions $block M6 y]
+  set m5_tracks [track_positions $block M5 x]
+  set m5_pitch  [lindex $m5_tracks 2]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+          lappend straps [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  set straps [lsort -unique -integer -index 0 $straps]
+
   set misplaced 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -256,9 +282,15 @@ if {$level eq "tdf_slice"} {
       }
       continue
     }
-    set tracks [expr {$layer eq "M4" ? $m4_tracks : $m6_tracks}]
-    if {$layer ni {M4 M6} || [$box yMin] != [$die yMin] ||
-        ![on_track $centre_y $tracks] ||
+    set near_strap 0
+    foreach strap $straps {
+      if {[$box xMax] + 2 * $m5_pitch > [lindex $strap 0] + $m5_pitch / 2 &&
+          [$box xMin] - 2 * $m5_pitch < [lindex $strap 1] - $m5_pitch / 2} {
+        set near_strap 1
+      }
+    }
+    if {$layer ne "M5" || [$box yMin] != [$die yMin] || $near_strap ||
+        ![on_track $centre_x $m5_tracks] ||
         [$box xMin] < $west_column || [$box xMax] > $east_column} {
       incr misplaced
       if {$misplaced <= 10} {
@@ -267,7 +299,7 @@ if {$level eq "tdf_slice"} {
     }
   }
   if {$misplaced > 0} {
-    fail "$misplaced signal pins are not on an M4 or M6 track of the south edge between the SRAM columns"
+    fail "$misplaced signal pins are not on a free M5 track of the south edge between the SRAM columns"
   }
 }
 

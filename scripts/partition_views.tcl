@@ -162,13 +162,16 @@ set channel [open $raw_lef]
 set text [read $channel]
 close $channel
 
-# The whole outline is obstructed on M1 to M5, whether or not the early
-# database has shapes there yet, and M6 is open over the bands only.
+# The whole outline is obstructed on M1 to M4, whether or not the early
+# database has shapes there yet, and M6 is open over the bands only. M5 is
+# open in a 0.3 um strip along the spine edge, where the top's M5 wires meet
+# the pins end-on.
 set obstructions {}
 lappend obstructions "  OBS"
-foreach layer_name {M1 M2 M3 M4 M5} {
+foreach layer_name {M1 M2 M3 M4} {
   lappend obstructions "    LAYER $layer_name ;" "      RECT 0 0 $width $height ;"
 }
+lappend obstructions "    LAYER M5 ;" "      RECT 0 0.300 $width $height ;"
 lappend obstructions "    LAYER M6 ;" {*}$m6_rects
 lappend obstructions "  END"
 

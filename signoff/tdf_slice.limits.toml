@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 52% utilization of the 5,464.7 um2 of standard cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 10450
+max = 10560

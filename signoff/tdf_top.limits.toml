@@ -54,3 +54,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 14
+
+# Die at RTL freeze: four partition outlines, their channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 64500

@@ -26,29 +26,28 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is derived from the synthesized area by outline.tcl.
+# The outline is frozen at the width that outline.tcl derives from the
+# synthesized area at RTL freeze.
+export SLICE_WIDTH = 123.984
+
 export PRE_FLOORPLAN_TCL   = $(SLICE_FLOW)/outline.tcl
 export FOOTPRINT_TCL       = $(SLICE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
 
-# Keep-out around each SRAM: 3.36 um above and below reaches the outline, so
-# no short row is left beside a column, and 1.08 um on the pin side. The
-# macro placer only checks that each fixed SRAM and its halo fit the core,
-# which is one row shorter at each edge, so it is given 3.09 um.
+# The SRAM pins all lie on one vertical edge, so only that side gets a
+# keep-out, of 1.08 um. The columns fill the core's height, and the macro
+# placer is given no vertical halo, since it checks that each fixed SRAM and
+# its halo fit the core.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 3.36
-export MACRO_PLACE_HALO  = 1.08 3.09
+export MACRO_ROWS_HALO_Y = 0
+export MACRO_PLACE_HALO  = 1.08 0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Every DFFHQN becomes its SDFH twin before placement.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_replace.tcl
-
-# The spine-edge pins reach a few tracks into the outline, so that the
-# detailed router can land a via on them.
-export IO_CONSTRAINTS = $(SLICE_FLOW)/pin_access.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -15,26 +15,26 @@ set height [expr {double([$die dy]) / $dbu}]
 
 # A third of the M6 tracks stay free for the top's clock legs and spine
 # crossings. They are split into seven bands of at most about 5 um, because
-# the SRAM supply under a band can only run on M5. The bands are placed
-# symmetrically about the centre line, so mirrored copies line up, and the
-# middle band carries the clock tap.
+# the SRAM supply under a band can only run on M5, and the middle band
+# carries the clock tap. A mirrored copy must see the same bands, and at 314
+# rows the M6 tracks are not symmetric about the centre line, so the bands
+# are boxes placed symmetrically in database units. Each still holds whole
+# tracks of the top's grid in both orientations.
 set m6          [$tech findLayer M6]
 set m6_grid     [$block findTrackGrid $m6]
 lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_pitch
 set band_count  7
 set band_tracks [expr {int(ceil($m6_count / 3.0 / $band_count))}]
-set band_step   [expr {$m6_count / $band_count}]
-set centre      [expr {($m6_count - 1) / 2.0}]
+set band_step   [expr {($m6_count / $band_count) * $m6_pitch}]
+set band_half   [expr {$band_tracks * $m6_pitch / 2}]
 
 set clock_x     [expr {round($width / 2 * $dbu)}]
-set clock_y     [expr {round($height / 2 * $dbu)}]
+set clock_y     [expr {[$die yMax] / 2}]
 set clock_gap   [expr {round(0.5 * $dbu)}]
 
 for {set k [expr {-($band_count / 2)}]} {$k <= $band_count / 2} {incr k} {
-  set first  [expr {int(round($centre + $k * $band_step - ($band_tracks - 1) / 2.0))}]
-  set last   [expr {$first + $band_tracks - 1}]
-  set bottom [expr {$m6_origin + $first * $m6_pitch - $m6_pitch / 2}]
-  set top    [expr {$m6_origin + $last * $m6_pitch + $m6_pitch / 2}]
+  set bottom [expr {$clock_y + $k * $band_step - $band_half}]
+  set top    [expr {$clock_y + $k * $band_step + $band_half}]
 
   # The middle band leaves the clock pin open for the partition's own tree.
   if {$k == 0} {
@@ -44,15 +44,16 @@ for {set k [expr {-($band_count / 2)}]} {$k <= $band_count / 2} {incr k} {
     odb::dbObstruction_create $block $m6 0 $bottom [$die xMax] $top
   }
 }
-utl::info FLW 801 "M6 bands: $band_count of $band_tracks tracks, $band_step tracks apart, [expr {$band_count * $band_tracks}] of $m6_count tracks."
+utl::info FLW 801 [format "M6 bands: %d of %.3f um, %.3f um apart, for %d M6 tracks." \
+  $band_count [expr {2.0 * $band_half / $dbu}] [expr {double($band_step) / $dbu}] $m6_count]
 
 # ----------------------------------------------------------------------------
 # Clock tap
 # ----------------------------------------------------------------------------
 
 # The top's H-tree leg arrives on the middle band, so clk is a block pin on M6
-# at the centre of the outline rather than on an edge. Its 0.16 um width spans
-# the two tracks beside the centre line, which swap under MX.
+# at the centre of the outline rather than on an edge. Its 0.16 um width holds
+# M6 tracks of the top in both orientations.
 set clock_term [$block findBTerm clk]
 set clock_pin  [odb::dbBPin_create $clock_term]
 set half_length [expr {round(0.32 * $dbu)}]
@@ -101,24 +102,100 @@ foreach master_name {fakeram_256x128 fakeram_256x64} {
   set column_width [expr {max($column_width, double([$master getWidth]) / $dbu)}]
 }
 set halo_x     $::env(MACRO_ROWS_HALO_X)
-set span_left  [expr {$column_width + $halo_x}]
-set span_right [expr {$width - $column_width - $halo_x}]
-set pin_pitch  [expr {($span_right - $span_left) / [llength $pins]}]
+set span_left  [expr {round(($column_width + $halo_x) * $dbu)}]
+set span_right [expr {round(($width - $column_width - $halo_x) * $dbu)}]
 
-# Pins alternate between M4 and M6. Each lies along the edge on its layer's
-# first track, and its centre is on an M5 track so that the top can drop a
-# via onto it.
-set m5_offset 0.012
-set m5_pitch  0.048
+# Every pin is an M5 shape on an M5 track, touching the south edge, so the
+# top's M5 wire meets it end-on and no via of the top lands on the boundary.
+# An M5 pin keeps its x position in a mirrored copy, and the top's origins
+# put the partition's M5 tracks on its own. Tracks within two pitches of the
+# partition's M5 straps are skipped, and so are those under the ends of the
+# spine's M5 straps, at the phases that the west and east columns of
+# partitions see.
+source [file join [file dirname [info script]] straps.tcl]
+source [file join [file dirname [info script]] .. common die_plan.tcl]
+
+set m5        [$tech findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_pitch
+set clearance [expr {2 * $m5_pitch}]
+
+set column_edges [list 0.0 $column_width [expr {$width - $column_width}] $width]
+set own_offset   [expr {round([slice_m5_offset $column_edges 0.0] * $dbu)}]
+set strap_half   [expr {round(0.06 * $dbu)}]
+set pair_span    [expr {round(0.192 * $dbu)}]
+set strap_pitch  [expr {round(5.4 * $dbu)}]
+set windows [list [list [expr {$own_offset - $strap_half}] [expr {$own_offset + $pair_span + $strap_half}]]]
+
+# Partition origins as the top's floorplan snaps them to its M5 tracks
+proc nearest_m5_track {x pitch} {
+  set residue [expr {$x % $pitch}]
+  return [expr {$residue <= $pitch / 2 ? $x - $residue : $x + $pitch - $residue}]
+}
+set west_x [nearest_m5_track [expr {round($::die_edge_margin * $dbu)}] $m5_pitch]
+set east_x [nearest_m5_track [expr {$west_x + [$die xMax] + round($::die_channel_width * $dbu)}] $m5_pitch]
+set spine_centre [expr {round(($::die_core_inset + $::spine_m5_offset) * $dbu)}]
+set spine_span   [expr {round(($::spine_m5_width + $::spine_m5_spacing) * $dbu)}]
+set spine_half   [expr {round($::spine_m5_width / 2 * $dbu)}]
+foreach origin [list $west_x $east_x] {
+  set centre [expr {($spine_centre - $origin) % $strap_pitch}]
+  lappend windows [list [expr {$centre - $spine_half}] [expr {$centre + $spine_span + $spine_half}]]
+}
+
+set free_tracks {}
+for {set track 0} {$track < $m5_count} {incr track} {
+  set x [expr {$m5_origin + $track * $m5_pitch}]
+  if {$x - $m5_pitch / 2 < $span_left || $x + $m5_pitch / 2 > $span_right} {
+    continue
+  }
+  set free 1
+  foreach window $windows {
+    lassign $window low high
+    set phase [expr {($x - $low) % $strap_pitch}]
+    if {$phase < $high - $low + $clearance || $phase > $strap_pitch - $clearance} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lappend free_tracks $x
+  }
+}
+
+# Pins keep the data-flow order, each on the free track nearest its even
+# share of the span, and at least two tracks from the one before.
+set pin_count [llength $pins]
+if {[llength $free_tracks] < 2 * $pin_count} {
+  utl::error FLW 804 "[llength $free_tracks] free M5 tracks for $pin_count pins."
+}
+set pin_pitch  [expr {double($span_right - $span_left) / $pin_count}]
+set pin_half   [expr {[$m5 getWidth] / 2}]
+set pin_depth  [expr {round(0.192 * $dbu)}]
+set next  0
 set index 0
 foreach pin $pins {
   set nominal [expr {$span_left + ($index + 0.5) * $pin_pitch}]
-  set x [expr {$m5_offset + round(($nominal - $m5_offset) / $m5_pitch) * $m5_pitch}]
-  if {$index % 2 == 0} {
-    place_pin -pin_name $pin -layer M4 -location [list $x 0.012] -pin_size {0.192 0.024}
-  } else {
-    place_pin -pin_name $pin -layer M6 -location [list $x 0.016] -pin_size {0.192 0.032}
+  set left_pins [expr {$pin_count - $index - 1}]
+  set choice $next
+  for {set candidate $next} {$candidate < [llength $free_tracks] - 2 * $left_pins} {incr candidate} {
+    if {abs([lindex $free_tracks $candidate] - $nominal) < abs([lindex $free_tracks $choice] - $nominal)} {
+      set choice $candidate
+    }
+    if {[lindex $free_tracks $candidate] > $nominal} {
+      break
+    }
   }
+  set x [lindex $free_tracks $choice]
+  set next $choice
+  while {$next < [llength $free_tracks] && [lindex $free_tracks $next] < $x + 2 * $m5_pitch} {
+    incr next
+  }
+
+  set bterm [$block findBTerm $pin]
+  set bpin  [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m5 [expr {$x - $pin_half}] 0 [expr {$x + $pin_half}] $pin_depth
+  $bpin setPlacementStatus FIRM
   incr index
 }
-utl::info FLW 803 "[llength $pins] signal pins from [format %.2f $span_left] to [format %.2f $span_right] um, [format %.3f $pin_pitch] um apart."
+utl::info FLW 803 [format "%d M5 pins on %d free tracks from %.2f to %.2f um, %.3f um apart." \
+  $pin_count [llength $free_tracks] [expr {double($span_left) / $dbu}] [expr {double($span_right) / $dbu}] \
+  [expr {$pin_pitch / $dbu}]]

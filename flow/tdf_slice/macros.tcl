@@ -35,13 +35,17 @@ set column_bottom [expr {floor(($height - $tag_height) / 2 / $m4_pitch + 1e-6) *
 set tag_name [[lindex $tag_array 0] getName]
 place_macro -macro_name $tag_name -location [list 0 $column_bottom] -orientation MY -exact
 
-# Data banks stacked flush with the east edge, pins facing west
+# Data banks stacked flush with the east edge, pins facing west. The upper
+# bank's lowest pin lies 0.048 um above its edge, and a via on it came too
+# close to the lower bank's M4 blockage, so the banks stand two M4 pitches
+# apart.
 set bank_height [expr {double([[[lindex $data_banks 0] getMaster] getHeight]) / $dbu}]
 set bank_width  [expr {double([[[lindex $data_banks 0] getMaster] getWidth]) / $dbu}]
+set bank_gap    [expr {2 * $m4_pitch}]
 set bank_y      $column_bottom
 foreach bank $data_banks {
   place_macro -macro_name [$bank getName] -location [list [expr {$width - $bank_width}] $bank_y] -orientation R0 -exact
-  set bank_y [expr {$bank_y + $bank_height}]
+  set bank_y [expr {$bank_y + $bank_height + $bank_gap}]
 }
 
 foreach inst [concat $tag_array $data_banks] {

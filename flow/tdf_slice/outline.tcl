@@ -2,11 +2,12 @@
 # outline.tcl  Partition outline from the synthesized area
 # ============================================================================
 
-# The height is fixed at 336 rows (90.72 um): the 84 um tag array and at most
-# 3.36 um of halo above and below it. The width gives 52% utilization of
-# cells and SRAMs over the outline, in steps of 0.432 um so that the east
-# edge lies on both the site grid and the M5 tracks. SLICE_WIDTH, once set,
-# freezes the outline.
+# The height is fixed at 314 rows (84.78 um), so that the core, one row less
+# at the north and south edges, holds the 84 um tag array and the two 42 um
+# data banks at full height. The width gives 52% utilization of cells and
+# SRAMs over the outline, in steps of 0.432 um so that the east edge lies on
+# both the site grid and the M5 tracks. SLICE_WIDTH, once set, freezes the
+# outline.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -16,7 +17,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-set height      90.72
+set height      84.78
 set utilization 0.52
 set step        0.432
 if {[info exists ::env(SLICE_WIDTH)] && $::env(SLICE_WIDTH) ne ""} {

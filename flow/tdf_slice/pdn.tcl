@@ -25,9 +25,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps also run over the SRAM columns and carry their current to the
 # nearest M6 pair. At 0.12 um and a 5.4 um pitch, three pairs cross each
 # column, and the tag array's 8.6 mA drops about 3.4 mV (0.5%) on its longest
-# run between M6 pairs, against the partition's 1.0%. The offset is the first
-# on the M5 tracks that keeps every strap clear of the column edges, where
-# the vias to the SRAM pins would not fit.
+# run between M6 pairs, against the partition's 1.0%.
+source [file join [file dirname [info script]] straps.tcl]
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
@@ -40,24 +40,7 @@ foreach inst [$block getInsts] {
     lappend column_edges [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
   }
 }
-
-set core_left [expr {double([$core xMin]) / $dbu}]
-set m5_offset 0.012
-while {$m5_offset < 5.4} {
-  set clear 1
-  foreach edge $column_edges {
-    foreach strap [list $m5_offset [expr {$m5_offset + 0.192}]] {
-      set distance [expr {fmod($edge - $core_left - $strap + 54.0, 5.4)}]
-      if {$distance < 0.2 || $distance > 5.2} {
-        set clear 0
-      }
-    }
-  }
-  if {$clear} {
-    break
-  }
-  set m5_offset [expr {$m5_offset + 0.048}]
-}
+set m5_offset [slice_m5_offset $column_edges [expr {double([$core xMin]) / $dbu}]]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 
 # M6 straps, which are also the partition's supply pins, take one VSS and VDD

@@ -99,34 +99,98 @@ foreach layer_name {M1 M2 M3 M4} {
   lappend obstructions "    LAYER $layer_name ;" "      RECT 0 0 $width $height ;"
 }
 
-# The top reaches each M4 and M6 pin on the spine edge by a via from M5, so
-# M5 is left open over the width of each such pin in a strip 0.2 um deep
-# along that edge. The slice's own M5 there lies on the same net as the pin.
-# An M6 pin reached from M7 instead would take a via pad on an M7 track that
-# need not lie inside the pin.
-set strip 0.200
-set slots {}
+# The top meets each spine-edge pin end-on with an M5 wire, so along that
+# edge the abstract shows the partition's own M5, V4 and V5 shapes as they
+# are, and M5 is closed above the strip. A shape that touches a pin of its
+# own net is left out, since the pin stands for it.
+set strip [expr {round(0.3 * $dbu)}]
+set edge_layers {M5 V4 V5}
+set edge_shapes [dict create M5 {} V4 {} V5 {}]
+
+set pin_boxes [dict create]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] in {M4 M6} && [$box yMin] == 0} {
-        lappend slots [list [$box xMin] [$box xMax]]
+      if {[$box yMin] == 0} {
+        dict lappend pin_boxes [[$bterm getNet] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
 }
-set slots [lsort -integer -index 0 $slots]
-lappend obstructions "    LAYER M5 ;" "      RECT 0 $strip $width $height ;"
-set left 0
-foreach slot $slots {
-  lassign $slot slot_left slot_right
-  if {$slot_left > $left} {
-    lappend obstructions [format "      RECT %.3f 0 %.3f %.3f ;" \
-      [expr {double($left) / $dbu}] [expr {double($slot_left) / $dbu}] $strip]
+
+proc ::keep_edge_shape {net_name layer_name left bottom right top} {
+  upvar #0 edge_shapes shapes pin_boxes pins strip strip edge_layers layers
+  if {$bottom >= $strip || $layer_name ni $layers} {
+    return
   }
-  set left [expr {max($left, $slot_right)}]
+  if {$layer_name eq "M5" && [dict exists $pins $net_name]} {
+    foreach pin [dict get $pins $net_name] {
+      lassign $pin pin_left pin_bottom pin_right pin_top
+      if {$left <= $pin_right && $right >= $pin_left && $bottom <= $pin_top && $top >= $pin_bottom} {
+        return
+      }
+    }
+  }
+  dict lappend shapes $layer_name [list $left $bottom $right [expr {min($top, $strip)}]]
 }
-lappend obstructions [format "      RECT %.3f 0 %s %.3f ;" [expr {double($left) / $dbu}] $width $strip]
+
+proc ::keep_via_shapes {net_name via x y} {
+  foreach box [$via getBoxes] {
+    keep_edge_shape $net_name [[$box getTechLayer] getName] \
+      [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+  }
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        keep_via_shapes $net_name $via {*}[$sbox getViaXY]
+      } else {
+        keep_edge_shape $net_name [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        keep_via_shapes $net_name $via {*}[$shape getViaXY]
+      } else {
+        keep_edge_shape $net_name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+}
+
+lappend obstructions "    LAYER M5 ;" [format "      RECT 0 %.3f %s %s ;" [expr {double($strip) / $dbu}] $width $height]
+foreach layer_name $edge_layers {
+  if {$layer_name ne "M5"} {
+    lappend obstructions "    LAYER $layer_name ;"
+  }
+  foreach box [lsort -unique [dict get $edge_shapes $layer_name]] {
+    lappend obstructions [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {double($value) / $dbu}}]]
+  }
+}
+utl::info FLW 955 [format "Edge strip: %d M5, %d V4 and %d V5 shapes." \
+  [llength [dict get $edge_shapes M5]] [llength [dict get $edge_shapes V4]] [llength [dict get $edge_shapes V5]]]
 lappend obstructions "    LAYER M6 ;"
 set bottom 0
 foreach band $bands {

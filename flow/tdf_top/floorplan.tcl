@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] .. common die_plan.tcl]
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -24,10 +25,10 @@ set slice_height [$slice_master getHeight]
 # Margins
 # ----------------------------------------------------------------------------
 
-set edge_margin    [to_dbu 5.40]
-set channel_width  [to_dbu 10.80]
-set spine_height   [to_dbu 56.16]
-set core_inset     [to_dbu 1.08]
+set edge_margin    [to_dbu $::die_edge_margin]
+set channel_width  [to_dbu $::die_channel_width]
+set spine_height   [to_dbu $::die_spine_height]
+set core_inset     [to_dbu $::die_core_inset]
 set site           [core_site]
 set row_height     [$site getHeight]
 set site_width     [$site getWidth]
@@ -94,8 +95,9 @@ foreach inst $slices {
 # ----------------------------------------------------------------------------
 
 # A track must run inside every M5 and M6 pin shape, with room for a wire of
-# the layer's width, and every signal pin on the spine edge must be centred on
-# an M5 track, where the top drops its via.
+# the layer's width. Every signal pin on the spine edge is an M5 shape one
+# wire wide, which the top's M5 wire meets end-on, so its track runs through
+# its centre.
 proc track_inside {layer low high} {
   set grid [[ord::get_db_block] findTrackGrid $layer]
   if {[$layer getDirection] eq "VERTICAL"} {
@@ -110,8 +112,6 @@ proc track_inside {layer low high} {
   return [expr {$track <= $high}]
 }
 
-set m5 [$tech findLayer M5]
-lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_offset m5_count m5_pitch
 set checked   0
 set off_track 0
 foreach inst $slices {
@@ -137,11 +137,8 @@ foreach inst $slices {
           M6 { set fits [track_inside $layer $bottom $top] }
           default { set fits 1 }
         }
-        if {$signal && [$box yMin] == 0 && [$layer getName] in {M4 M6}} {
-          set centre [expr {($left + $right) / 2}]
-          if {($centre - $m5_offset) % $m5_pitch != 0} {
-            set fits 0
-          }
+        if {$signal && [$box yMin] == 0 && [$layer getName] ne "M5"} {
+          set fits 0
         }
         incr checked
         if {!$fits} {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] .. common die_plan.tcl]
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -40,7 +41,8 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M5 -width $::spine_m5_width -spacing $::spine_m5_spacing \
+  -pitch $::spine_m5_pitch -offset $::spine_m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # A strap offset counts from the core origin to the centre of the first strap.

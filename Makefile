@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 FLOW    := $(MAKE) -f flow/flow.mk
 
 .PHONY: all test ci lint bench coverage mutants early place check-floorplan \
-        check-floorplan-selftest xcheck model synth views gds signoff clean
+        check-floorplan-selftest xcheck model synth views gds picture signoff handoff clean
 
 all: place
 
@@ -80,6 +80,17 @@ views:
 gds: views
 	$(FLOW) LEVEL=tdf_top final
 
+# Picture of the routed filter for the README, from both final databases
+PICTURE_DIR   ?= build/picture
+PICTURE_SLICE ?= build/flow/tdf_slice/results/asap7/tdf_slice/base/6_final.odb
+PICTURE_TOP   ?= build/flow/tdf_top/results/asap7/tdf_top/base/6_final.odb
+
+picture:
+	mkdir -p $(PICTURE_DIR)
+	SHAPES=$(PICTURE_DIR)/shapes.txt SLICE_ODB=$(PICTURE_SLICE) TOP_ODB=$(PICTURE_TOP) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/filter_picture.tcl
+	$(or $(PYTHON_EXE),python3) scripts/filter_picture.py $(PICTURE_DIR)/shapes.txt runs/tdf_filter.png
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -95,6 +106,15 @@ signoff: gds
 	$(MAKE) -f scripts/signoff/signoff.mk own-checks || status=1; \
 	$(MAKE) -f scripts/signoff/signoff.mk selftest || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Views of both levels into build/handoff, from the final databases that
+# make signoff leaves. SLICE_RESULTS and TOP_RESULTS name other results
+# folders.
+handoff:
+	$(MAKE) -f scripts/handoff/handoff.mk handoff
 
 clean:
 	rm -rf build/flow build/signoff build/views build/own

@@ -27,7 +27,7 @@
       "rtl/common/tdf_regfile_64x64.v",
       "rtl/top/*.v",
       "tb/tdf_ref_model.sv",
-      "tb/tdf_tb.sv"
+      "tests/cases/tdf_tb.sv"
     ],
     "inc": [],
     "data": [],

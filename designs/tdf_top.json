@@ -22,7 +22,7 @@
     "top": "tdf_tb",
     "files": [
       "tb/tdf_ref_model.sv",
-      "tb/tdf_tb.sv"
+      "tests/cases/tdf_tb.sv"
     ],
     "inc": [],
     "data": [],

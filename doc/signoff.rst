@@ -21,7 +21,7 @@ Check                  Figure                                           Limit   
 ``slvt_share``         SLVT standard cells over all standard cells      at most 35% at each level      one
 ``insertion_delay``    clock arrival at every flip-flop of both levels  at most 600 ps                 SS, func
 ``clock_skew``         latest minus earliest flip-flop arrival          at most 100 ps at SS           SS and FF, func
-``tap_spread``         arrival at the four partition clock pins         at most 15 ps                  SS, func
+``tap_spread``         arrival at the four partition clock pins         at most 15 ps at SS            SS and FF, func
 ``hold_share``         hold repair cell area over standard-cell area    under 10% at each level        one
 ``partition_outline``  start utilization, aspect, channel at the top    52% +/- 3, 3:2 +/- 10%, 12 um  one
 =====================  ===============================================  =============================  =========================
@@ -147,7 +147,8 @@ pairwise skew.
 A hierarchical pin has no arrival in OpenSTA, so the arrival at each partition
 clock pin is read at the earliest cell input behind it. The wire from the pin
 to that input is the same in all four copies, mirrored ones included, so the
-spread between copies equals that of the pins.
+spread between copies equals that of the pins. The spread is judged at SS
+and reported at FF.
 
 4.6 Hold-buffer share
 ---------------------

@@ -6,8 +6,8 @@ Verification Plan
 ===========
 
 The top level ``tdf_top`` is verified by one self-checking testbench,
-``tdf_tb`` in ``tb/tdf_tb.sv``, with the reference model ``tdf_ref_model`` in
-``tb/tdf_ref_model.sv``. Both are written from the TDISP Security Filter
+``tdf_tb`` in ``tests/cases/tdf_tb.sv``, with the reference model
+``tdf_ref_model`` in ``tb/tdf_ref_model.sv``. Both are written from the TDISP Security Filter
 Interface and see the design only at its ports. The design stands once as
 ``dut``, with its own parameters, and the four slices are tested where they
 stand.
@@ -296,7 +296,7 @@ Figure                                 Run               Measure                
 ==================
 
 ``scripts/xcheck.sh`` (``make xcheck``) simulates ``tdf_top`` with
-``tb/tdf_xcheck_tb.v`` in Icarus Verilog, with the RTL, the project's SRAM
+``tests/cases/tdf_xcheck_tb.v`` in Icarus Verilog, with the RTL, the project's SRAM
 models and the kit's clock-gate cell. After a reset of 8 cycles it writes one
 context and sends 51 requests and configuration packets, with a fill
 responder behind the fill port. From the third cycle after rst_n rises,

@@ -59,7 +59,7 @@ done
 
 if ! iverilog -g2012 -o "$out/scan.vvp" -s scan_shift_sim -DSCAN_TOP="$top" \
     -Pscan_shift_sim.CHAINS="$count" -Pscan_shift_sim.LENGTHS="$((count * 32))'h$lengths" \
-    scripts/scan_shift_sim.v scripts/scan_shift_icg.v "${netlists[@]}" "$out/cells.v" rtl/models/*.v \
+    tests/cases/scan_shift_sim.v scripts/scan_shift_icg.v "${netlists[@]}" "$out/cells.v" rtl/models/*.v \
     > "$out/compile.log" 2>&1; then
   tail -20 "$out/compile.log"
   echo "SCAN FAIL: compilation failed, see $out/compile.log"

@@ -17,7 +17,7 @@ fi
 
 # Compile, with any extra defines given on the command line
 if ! iverilog -g2012 -s tdf_xcheck_tb -o "$out/xcheck.vvp" "$@" \
-    tb/tdf_xcheck_tb.v rtl/common/*.v rtl/slice/*.v rtl/top/*.v rtl/models/*.v "$cells" \
+    tests/cases/tdf_xcheck_tb.v rtl/common/*.v rtl/slice/*.v rtl/top/*.v rtl/models/*.v "$cells" \
     > "$out/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$out/compile.log"
   echo "XCHECK FAIL: compilation failed, see $out/compile.log"

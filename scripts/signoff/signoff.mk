@@ -56,7 +56,7 @@ endif
 # ----------------------------------------------------------------------------
 
 FLAT_SESSIONS  := $(foreach corner,SS FF,$(foreach mode,func shift,flat_timing.$(corner).$(mode)))
-CLOCK_SESSIONS := insertion_delay.SS.func clock_skew.SS.func clock_skew.FF.func tap_spread.SS.func
+CLOCK_SESSIONS := insertion_delay.SS.func clock_skew.SS.func clock_skew.FF.func tap_spread.SS.func tap_spread.FF.func
 LEVEL_SESSIONS := slvt_share hold_share partition_outline
 SESSIONS       := $(FLAT_SESSIONS) $(CLOCK_SESSIONS) $(LEVEL_SESSIONS)
 
@@ -82,7 +82,7 @@ own-checks: $(SEQ_FILES) $(INPUTS)
 flat-timing:       $(FLAT_SESSIONS)
 insertion-delay:   insertion_delay.SS.func
 clock-skew:        clock_skew.SS.func clock_skew.FF.func
-tap-spread:        tap_spread.SS.func
+tap-spread:        tap_spread.SS.func tap_spread.FF.func
 slvt-share:        slvt_share
 hold-share:        hold_share
 partition-outline: partition_outline

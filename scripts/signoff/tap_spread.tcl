@@ -5,7 +5,9 @@
 set check "tap_spread $::env(CORNER) $::env(MODE)"
 source [file join [file dirname [info script]] flat_load.tcl]
 
-set limit 15.0
+# The limit binds at SS. The fast corner is reported beside it.
+set limit  15.0
+set judged [expr {$corner eq "SS"}]
 
 set_propagated_clock [all_clocks]
 if {!$tree_built} {
@@ -49,8 +51,8 @@ if {[dict size $taps] == [llength $partitions]} {
   set early  [lindex $order 0]
   set late   [lindex $order end-1]
   set spread [expr {[dict get $taps $late] - [dict get $taps $early]}]
-  puts [format "RESULT tap spread %.1f ps, limit %.0f ps" $spread $limit]
-  if {$spread > $limit} {
+  puts [format "RESULT tap spread %.1f ps, limit %.0f ps%s" $spread $limit [expr {$judged ? "" : " at SS only"}]]
+  if {$judged && $spread > $limit} {
     fail [format "tap spread %.1f ps exceeds %.0f ps, earliest %s, latest %s" $spread $limit $early $late]
   }
 }

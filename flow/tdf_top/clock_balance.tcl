@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_balance.tcl  Spine latency groups and delay chains
+# clock_balance.tcl  Spine latency groups, delay chains and leaf repair
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -196,11 +196,22 @@ proc partition_latency {libraries} {
 set ::delay_cell  BUFx2_ASAP7_75t_L
 set ::delay_count 0
 
-proc insert_delay {iterm count buffer_name net_name} {
-  lassign [$iterm getAvgXY] found x y
+# A chain ahead of several pins is placed at their centre.
+proc insert_delay {iterms count buffer_name net_name} {
+  set pins  {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lappend pins {*}[get_pins [pin_name $iterm]]
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [to_um [expr {$x_sum / [llength $iterms]}]]
+  set y [to_um [expr {$y_sum / [llength $iterms]}]]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [pin_name $iterm]] \
-      -buffer_name $buffer_name -net_name $net_name -location [list [to_um $x] [to_um $y]]
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins \
+      -buffer_name $buffer_name -net_name $net_name -location [list $x $y]
     incr ::delay_count
   }
 }
@@ -218,4 +229,198 @@ proc measure {taps estimate} {
 
 proc partition_taps {} {
   return [lmap inst [instances_of tdf_slice] {$inst findITerm clk}]
+}
+
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+
+# Clock pins of the registers that capture from a data input or launch to a
+# data output, by the net that clocks them. Scan ports are quiet in the
+# functional mode and are left out.
+proc port_registers {} {
+  set inputs  {}
+  set outputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ne "clk" && ![string match scan_* $name]} {
+      lappend inputs $port
+    }
+  }
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+
+  # Paths are read to names first, since the timer frees them on the next
+  # query.
+  set pin_names {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend pin_names [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    lappend pin_names [get_full_name [get_property $path startpoint]]
+  }
+
+  set by_net [dict create]
+  set seen   {}
+  foreach pin_name [lsort -unique $pin_names] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getName] in $seen} continue
+    lappend seen [$inst getName]
+    set clock_pin [$inst findITerm CLK]
+    dict lappend by_net [[$clock_pin getNet] getName] $clock_pin
+  }
+  return $by_net
+}
+
+# ----------------------------------------------------------------------------
+# Leaf repair
+# ----------------------------------------------------------------------------
+
+set ::clock_sizes {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::split_count 0
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [pin_name $iterm]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Leaf nets: clock nets driven by a buffer that clock registers directly
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# The driver of every leaf net whose registers see more than the limit at
+# the slow corner is raised a size at a time while that lowers the slew.
+# The wires stay as they are, so the estimate holds across the swaps.
+# Returns the leaf nets still over the limit.
+proc size_leaf_drivers {limit} {
+  estimate_parasitics -placement
+  set over {}
+  foreach net [leaf_nets] {
+    set slew [worst_load_slew $net]
+    if {$slew <= $limit} continue
+    set inst [[net_driver $net] getInst]
+    if {[$inst getPlacementStatus] in {LOCKED FIRM COVER}} {
+      lappend over $net
+      continue
+    }
+    set index [lsearch -exact $::clock_sizes [[$inst getMaster] getName]]
+    while {$index >= 0 && $index < [llength $::clock_sizes] - 1 && $slew > $limit} {
+      set previous [$inst getMaster]
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_sizes $index]]
+      set resized [worst_load_slew $net]
+      if {$resized >= $slew} {
+        $inst swapMaster $previous
+        break
+      }
+      set slew $resized
+    }
+    if {$slew > $limit} {
+      lappend over $net
+    }
+  }
+  return $over
+}
+
+proc centre {iterms} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  return [list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]]
+}
+
+proc place_at_centre {inst iterms} {
+  lassign [centre $iterms] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A leaf whose slew the driver's size cannot mend has its wire shortened.
+# Registers further than the radius from the centre of the leaf's registers
+# get a buffer of their own beside them, fed from the leaf's own input net,
+# so that they stay at the leaf's level. The leaf driver then moves to the
+# centre of the registers left to it.
+proc split_leaf {net radius} {
+  set block  [ord::get_db_block]
+  set driver [net_driver $net]
+  set inst   [$driver getInst]
+  set sinks  [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  lassign [centre $sinks] x y
+  set far  {}
+  set near {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $radius} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {[llength $near] == 0} {
+    set near $far
+    set far  {}
+  }
+  if {[llength $far] > 0} {
+    incr ::split_count
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$::split_count]
+    set split  [odb::dbNet_create $block clknet_split_$::split_count]
+    $split setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $split
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split
+    }
+    place_at_centre $buffer $far
+  }
+  place_at_centre $inst $near
+  utl::info FLW 963 [format "%s: %d loads moved to a buffer of their own, driver moved to the centre of the other %d." \
+    [$net getName] [llength $far] [llength $near]]
+}
+
+proc repair_leaves {limit radius} {
+  set over [size_leaf_drivers $limit]
+  if {[llength $over] == 0} {
+    return {}
+  }
+  foreach net $over {
+    if {[[[net_driver $net] getInst] getPlacementStatus] ni {LOCKED FIRM COVER}} {
+      split_leaf $net $radius
+    }
+  }
+  return [size_leaf_drivers $limit]
 }

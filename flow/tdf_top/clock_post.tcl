@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_post.tcl  SRAM clocks and spine latency after the tree
+# clock_post.tcl  SRAM clocks, latency and leaf slew after the tree
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 # Stray sinks
 # ----------------------------------------------------------------------------
 
+# A sink moved here adds wire to the leaf it joins, whose driver is sized or
+# split for slew before the balance below.
 set stray_limit [to_dbu 40.0]
 set moved [reattach_strays [$block findNet clk_spine_gates] $stray_limit]
 incr moved [reattach_strays [$block findNet clk_spine_free] $stray_limit]
@@ -82,6 +84,15 @@ dict for {inst_name pin_names} $memory_pins {
 # Latencies are compared underated at the slow corner, as the view states
 # its latency. The SDC sets the derates again before repair.
 unset_timing_derate
+
+# Leaves are repaired for slew before the balance, since that shifts their
+# latency, and again after the last chains. The routed leaf slew came out up
+# to 40% above the placement estimate, so the estimate is held to 42 ps for
+# the limit of 60 ps at the slow corner.
+set slew_limit  42.0
+set leaf_radius [to_dbu 30.0]
+repair_leaves $slew_limit $leaf_radius
+
 set taps              [partition_taps]
 set partition_latency [partition_latency $::env(SLOW_LIB_FILES)]
 set partition_mean    [expr {([lindex $partition_latency 0] + [lindex $partition_latency 1]) / 2}]
@@ -132,5 +143,50 @@ set spread [list [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::ma
 utl::info FLW 956 [format "Spine groups %.1f to %.1f ps, partition registers %.1f to %.1f ps, %d delay cells." \
   {*}$spread [expr {$tap_arrival + [lindex $partition_latency 0]}] \
   [expr {$tap_arrival + [lindex $partition_latency 1]}] $::delay_count]
+
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival of all registers, which in
+# flat timing is mostly that of the partition registers. These came about
+# 20 ps after the view's midrange, because the view states its latency from
+# a sharp edge at the partition pin and most of its registers lie in the
+# upper half of its range. Registers on port paths are therefore placed that
+# much after the partition midrange, by a chain ahead of the clock pins of
+# the port registers of each leaf net that falls short.
+set port_allowance 20.0
+set port_target    [expr {max($target, $partition + $port_allowance)}]
+set port_nets      [port_registers]
+set chains         0
+dict for {net_name pins} $port_nets {
+  set deficit [expr {$port_target - [mean_arrival $pins]}]
+  set count   [expr {round($deficit / $unit)}]
+  if {$deficit > $tolerance && $count > 0} {
+    insert_delay $pins $count clkdelay_port clk_delay_port
+    incr chains
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaf slew
+# ----------------------------------------------------------------------------
+
+set over [repair_leaves $slew_limit $leaf_radius]
+foreach net $over {
+  utl::warn FLW 961 [format "Leaf net %s still has %.1f ps of slew at its registers." \
+    [$net getName] [worst_load_slew $net]]
+}
+
+# Port registers as sized
+set arrivals {}
+dict for {net_name pins} [port_registers] {
+  foreach pin $pins {
+    lappend arrivals [get_property [get_pins [pin_name $pin]] arrival_max_rise]
+  }
+}
+utl::info FLW 960 [format "%d port registers at %.1f to %.1f ps (mean %.1f) for a target of %.1f ps, %d chains added." \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $port_target $chains]
 
 source $::env(PROJECT_ROOT)/flow/common/clock_repair.tcl

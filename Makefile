@@ -97,14 +97,20 @@ picture:
 # Every level is rebuilt from the checkout, then judged by the signoff
 # command and the own checks. A failing check does not stop the others, and
 # the target fails at the end.
+# Each step's wall time goes to build/stage_times.txt, and
+# scripts/stage_times.sh adds the flow stages from their logs.
 signoff: gds
 	status=0; \
+	: > build/stage_times.txt; \
+	timed() { local level=$$1 step=$$2 start=$$SECONDS; shift 2; "$$@" || status=1; \
+	  printf "%-10s %-26s %7d s\n" $$level $$step $$((SECONDS - start)) >> build/stage_times.txt; }; \
 	for level in $(LEVELS); do \
-	  $(FLOW) LEVEL=$$level scan-sim scan-sim-selftest || status=1; \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  timed $$level scan-sim $(FLOW) LEVEL=$$level scan-sim scan-sim-selftest; \
+	  timed $$level signoff-run $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level; \
 	done; \
-	$(MAKE) -f scripts/signoff/signoff.mk own-checks || status=1; \
-	$(MAKE) -f scripts/signoff/signoff.mk selftest || status=1; \
+	timed both own-checks $(MAKE) -f scripts/signoff/signoff.mk own-checks; \
+	timed both own-selftests $(MAKE) -f scripts/signoff/signoff.mk selftest; \
+	scripts/stage_times.sh || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -173,25 +173,31 @@ Initialization  clears all 256 tag sets after reset before any credit
 5.1 Partition
 -------------
 
-The 84 um tag array sets a floor on the partition height. With at most
-3.36 um of halo above and below it, the height is at least 90.72 um, which is
-336 rows of 0.27 um. The width follows from a starting utilization of 52%,
-counted as standard cells and SRAMs over the partition area. The SRAMs of a
-slice cover 2,809 um2 (one 16.72 x 84 um tag array and two 16.72 x 42 um data
-banks). At about 0.125 um2 per cell and 24,000 cells, the standard cells
-cover about 3,000 um2, so the area is about 11,200 um2 and the width about
-123 um, an aspect ratio near 4:3 rather than the 3:2 asked for. The flow
-derives the width from the synthesized area at each run. With the measured
-5,407.6 um2 of run P1 it gives 115.776 x 90.72 um, an aspect of 1.28. The 3:2
-outline (136.08 um) would start at about 44% utilization, so the 52% start is
-kept and the aspect is reported as a miss.
+The 84 um tag array sets the partition height. Its pins, like those of the
+data banks, all lie on one vertical edge (M4, at the west edge of each SRAM
+abstract), so the SRAMs need a keep-out on their pin side only, and the
+columns may fill the core from bottom to top. The flow leaves the outer row at
+the north and south edges empty, because rails on the outline lose their
+vias, so the outline is two rows taller than the core. A core of 311 rows
+(83.97 um) is shorter than the tag array, and one of 310 rows (83.70 um, an
+outline of 312 rows) stops the macro placer (MPL-0006). The outline is
+therefore 314 rows (84.78 um) tall, with a core of 312 rows (84.24 um). The
+tag array and the two stacked data banks have their origins on the 0.048 um
+M4 grid (y = 0.384 um), and the banks stand two M4 pitches (0.096 um) apart so
+that a via on the upper bank's lowest pin stays clear of the lower bank.
 
-The RTL is frozen at commit ``41aaa70``, after run R1 had routed the
-partition and coverage had reached 100% of lines and branches at both levels.
-The outline is fixed there from the 5,464.7 um2 of standard cells and SRAMs of
-that run at 52.0%: 115.776 x 90.72 um, aspect 1.276, and the die of section
-5.2 at 253.152 x 248.40 um. A later RTL change needs a reason from a report,
-a review finding or a failing test.
+The width follows from a starting utilization of 52%, counted as standard
+cells and SRAMs over the outline. The SRAMs of a slice cover 2,809 um2 (one
+16.72 x 84 um tag array and two 16.72 x 42 um data banks). The RTL is frozen
+at commit ``41aaa70``, after run R1 had routed the partition and coverage had
+reached 100% of lines and branches at both levels. Its 5,464.7 um2 of
+standard cells and SRAMs at 52% over 84.78 um give a width of 123.96 um,
+which is rounded to the 0.432 um step on which the east edge lies on both the
+site grid and the M5 tracks: 123.984 x 84.78 um, 10,511 um2, aspect 1.46.
+That is the outline frozen in the flow. The first outline (115.776 x
+90.72 um, aspect 1.28) kept 3.36 um halos above and below the tag array that
+served no pin. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 Inside the partition, in its own coordinates with the spine edge at the
 bottom, the tag array stands flush with the west edge (MY, pins facing east)
@@ -199,6 +205,19 @@ and the two data banks stand stacked flush with the east edge (R0, pins facing
 west). The pipeline and the miss tracker fill the space between them. Signal
 pins sit on the spine edge between the SRAM columns, in data-flow order, and
 ``clk`` is a pin on M6 at the partition centre.
+
+Every signal pin is an M5 shape one wire wide (0.024 x 0.192 um), centred on
+an M5 track and touching the spine edge. The top meets it end-on with an M5
+wire from the spine, so no via of the top lands on the boundary, and a
+vertical pin keeps its x position in a mirrored copy, where the top's origin
+puts it on the top's M5 track. The pin script skips the tracks within two
+pitches of the partition's own M5 straps and of the ends of the spine's M5
+straps, at the two phases that the west and east partitions see. Between the
+SRAM keep-outs (17.80 to 106.18 um) that leaves 1,425 free tracks for the
+397 pins, which stand about 0.223 um apart. No pin is on M3 or on a
+horizontal layer, because the origin snapping aligns only M5 and M6. The
+partition abstract shows the partition's own M5, V4 and V5 shapes in a
+0.3 um strip along the spine edge as they are, and closes M5 above it.
 
 5.2 Top level
 -------------
@@ -210,23 +229,26 @@ two partitions and a 56.16 um spine give the height. The plan's first origins
 0.012 um) half a pitch off the top's. Every origin is therefore snapped so that
 the partition's M5 and M6 tracks lie on the top's: x a multiple of 0.048 um, y
 a multiple of 0.064 um for an upright copy, and for a mirrored copy the origin
-plus the height a multiple of 0.064 um plus 0.032 um. The floorplan of run P2
-is given below in top coordinates.
+plus the height a multiple of 0.064 um plus 0.032 um. The mirrored origin
+snaps 0.028 um above the 5.4 um margin, which makes the die one row taller
+than the margins alone. The floorplan is given below in top coordinates, as
+the top's floorplan script places it on the revised outline. The die covers
+63,830 um2, under the 64,500 um2 of the die goal.
 
 ==============  ==================  ==================  ===========
 Object          Origin (um)         Size (um)           Orientation
 ==============  ==================  ==================  ===========
-Die             0, 0                253.152 x 248.40
-``u_slice2``    5.376, 5.376        115.776 x 90.72     MX
-``u_slice3``    131.952, 5.376      115.776 x 90.72     MX
-Spine           0, 96.096           253.152 x 56.16
-``u_slice0``    5.376, 152.256      115.776 x 90.72     R0
-``u_slice1``    131.952, 152.256    115.776 x 90.72     R0
+Die             0, 0                269.568 x 236.79
+``u_slice2``    5.376, 5.428        123.984 x 84.78     MX
+``u_slice3``    140.160, 5.428      123.984 x 84.78     MX
+Spine           0, 90.208           269.568 x 56.16
+``u_slice0``    5.376, 146.368      123.984 x 84.78     R0
+``u_slice1``    140.160, 146.368    123.984 x 84.78     R0
 ==============  ==================  ==================  ===========
 
 The lower pair is mirrored, so every partition's pin edge faces the spine.
-The mirrored copies' M4 pins fall half an M4 pitch off the top's M4 tracks,
-which no origin can avoid once M6 is aligned, so they are reached from M5.
+The partitions' signal pins are vertical M5 shapes, which stay on the top's
+M5 tracks in both orientations.
 
 The spine runs with the data flow from west to east. The ingress registers and
 the parser sit at the west end beside the context SRAM, the four dispatch banks
@@ -243,8 +265,11 @@ east edge.
 ----------
 
 Partitions route on M1 to M6. A third of the M6 tracks over each partition is
-kept free for the top, in bands at most about 5 um tall, symmetric about the
-partition's horizontal centre line, so that the mirrored copies line up. The
+kept free for the top, in seven bands of 4.096 um (64 tracks) placed 12.096 um
+apart, symmetric about the partition's horizontal centre line in database
+units, so that the mirrored copies line up. At 314 rows the M6 tracks
+themselves are not symmetric about that line, but every band holds 64 whole
+tracks of the top in either orientation, 448 of the 1,325 tracks in all. The
 band through the centre carries the clock tap. The bands are kept narrow
 because the SRAM supply current under a band can travel on M5 only, and a band
 of a third of the height over the tag array would drop about 2.1% against the

@@ -101,8 +101,10 @@ foreach layer_name {M1 M2 M3 M4} {
 
 # The top meets each spine-edge pin end-on with an M5 wire, so along that
 # edge the abstract shows the partition's own M5, V4 and V5 shapes as they
-# are, and M5 is closed above the strip. A shape that touches a pin of its
-# own net is left out, since the pin stands for it.
+# are, and M5 is closed above the strip. M5 of a pin's own net on the pin's
+# track is left out: shown as an obstruction, the via just above a pin put
+# the line-end keep-out of every top wire into it (816 Lef58EolKeepOut
+# markers that the router could not clear in run R7).
 set strip [expr {round(0.3 * $dbu)}]
 set edge_layers {M5 V4 V5}
 set edge_shapes [dict create M5 {} V4 {} V5 {}]
@@ -126,7 +128,7 @@ proc ::keep_edge_shape {net_name layer_name left bottom right top} {
   if {$layer_name eq "M5" && [dict exists $pins $net_name]} {
     foreach pin [dict get $pins $net_name] {
       lassign $pin pin_left pin_bottom pin_right pin_top
-      if {$left <= $pin_right && $right >= $pin_left && $bottom <= $pin_top && $top >= $pin_bottom} {
+      if {$left < $pin_right && $right > $pin_left} {
         return
       }
     }

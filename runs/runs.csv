@@ -9,3 +9,5 @@ tdf_top,R3,route (stopped),3.5,0.0,-4.9,0,344,,f1888c0
 tdf_slice,R4,final,10.5,0.0,3.6,0,2,6191,8556389
 tdf_top,R4,route (stopped),-6.4,-75.3,10.0,0,55,,2aea760
 tdf_top,R5,final,6.1,0.0,6.0,0,0,3302,72fb31f
+tdf_slice,R6,final,3.1,0.0,4.7,0,0,6203,51ae0ae
+tdf_top,R7,route (stopped),7.7,0.0,10.1,0,820,,17d944f

@@ -63,9 +63,12 @@ source $::env(FUNC_SDC)
 # The rerouting after the first repair puts some long nets to partition pins
 # back over the slew limit (the scan chains that pass through, fill response
 # bits to the west partitions). A second pass with a wire length limit
-# buffers them on their global routes.
+# buffers them on their global routes. Extracted slew came out up to 9%
+# above the global-route estimate at FF on a 116-load net in the fill unit
+# (run R8: 0.348 ns against the 0.32 ns limit), so the repair aims 15% below
+# the limit.
 estimate_parasitics -global_routing
-repair_design -max_wire_length 100 -verbose
+repair_design -max_wire_length 100 -slew_margin 15 -verbose
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -1,0 +1,707 @@
+=========================================
+TDISP Security Filter Integration Notes
+=========================================
+
+1 Design
+========
+
+The filter ``tdf_top`` is delivered as a hard block, and the die places eight
+of them, one for each x16 root-port group. Each block contains four copies of
+the hard partition ``tdf_slice``, two above and two below a horizontal spine
+that holds the top-level logic and its SRAMs. The block has one clock ``clk``
+at 1.06 GHz (941 ps), one synchronous reset ``rst_n``, 20 scan chains and the
+supplies ``VDD`` and ``VSS``. The ports, formats and ordering rules are those
+of the TDISP Security Filter Interface. Floorplan, clock and power are derived
+in the TDISP Security Filter Implementation Plan.
+
+The top level needs the partition as a hard block with its own abstract,
+timing views and budgets, and this document gives them as well.
+
+Both levels are placed and routed on the revised floorplan, as partition run
+R6 (commit ``51ae0ae``, 123.984 x 84.78 um) and top run R8 (commit
+``441830e``, 269.568 x 236.79 um). Every measured figure comes from these two
+runs, and each section ends with a table of its figures and the run that gave
+each. A figure marked "not measured" has no measurement in either run.
+
+Partition run R6 passes sign-off. Top run R8 does not, and the following items
+are open:
+
+* The slew check fails at TT and FF on one net of 115 loads in the fill unit
+  (section 4). The repair at global route now aims 15% below the limit
+  (commit ``a1f8159``), and top run R9 checks it.
+* Flat timing of both levels misses setup at SS by 21.9 ps on
+  ``egress_ready`` (section 4).
+* The block's IR drop was not measured, because its sign-off stopped on the
+  power sources of the first die (section 8).
+* The levels check failed because the partition's own sign-off of run R6
+  still failed at that time on a stale pending row of its routing check. The
+  row has since been removed, and run R6 passes. The record check failed
+  because the recorded power and wire length were those of the first die.
+
+2 Outline and orientation
+=========================
+
+2.1 Outline
+-----------
+
+The partition's height is 314 rows of 0.27 um, so that its core, one row
+less at the north and south edges, holds the 84 um tag array at full height.
+Its width follows from 52% start utilization. The block's width is two
+partitions, a 10.8 um channel and a 5.4 um margin at each side, and its height
+is two partitions, a 56.16 um spine and the same margins. The floorplan script
+moves every partition origin by less than one track so that the partition's
+M5 and M6 tracks lie on the top's, and it rounds the die up to whole M5
+pitches (0.048 um) in x and whole rows in y.
+
+The outlines and their derivation are listed below. Runs R6 and R8 were
+built to them (section 2.3).
+
+=====================  ======================  ===========================================
+Object                 Size (um)               Derivation
+=====================  ======================  ===========================================
+``tdf_slice``          123.984 x 84.78         314 rows, 52% start utilization
+``tdf_top``            269.568 x 236.79        5,616 M5 pitches by 877 rows
+Spine                  269.568 x 56.16         90.208 to 146.368 um
+Channel                10.80                   between the partitions of a row
+=====================  ======================  ===========================================
+
+The partition positions of run R8 are listed below. The lower
+pair is mirrored so that every partition's pin edge faces the spine. A
+mirrored origin is snapped so that the copy's M6 tracks land on the top's,
+which moves it 28 nm up from the 5.40 um margin.
+
+==============  ==================  ===========
+Instance        Origin (um)         Orientation
+==============  ==================  ===========
+``u_slice2``    5.376, 5.428        MX
+``u_slice3``    140.160, 5.428      MX
+``u_slice0``    5.376, 146.368      R0
+``u_slice1``    140.160, 146.368    R0
+==============  ==================  ===========
+
+2.2 Orientation on the die
+--------------------------
+
+The block has been built, timed and checked in R0 only. Its edge pins lie on
+its own M4, M6 and M7 tracks, so the die must place the block's origin on a
+common multiple of the M4 to M7 pitches (0.192 um) to keep the pins on the
+die's tracks. A copy mirrored about its vertical axis (MY) keeps ``clk`` on the
+north edge and swaps the ingress and egress edges. An MX or R180 copy puts
+``clk`` on the south edge and the pins at mirrored track positions. Neither
+mirrored placement has been checked against the track grid.
+
+2.3 Figures
+-----------
+
+The outlines of runs R6 and R8 are given below. The utilization counts the
+placed cells and SRAMs, without taps.
+
+===========================  =======================  ======================
+Figure                       Value                    Source
+===========================  =======================  ======================
+``tdf_slice`` outline        123.984 x 84.78 um       run R6
+``tdf_slice`` aspect         1.462                    own check, run R6
+``tdf_slice`` utilization    54.8%                    own check, run R6
+``tdf_top`` outline          269.568 x 236.79 um      run R8
+Partition origins            5.376 and 140.160 um     run R8
+                             (x), 5.428 and
+                             146.368 um (y)
+Channels                     10.80 um, both rows      own check, run R8
+===========================  =======================  ======================
+
+3 Pin map
+=========
+
+3.1 Block edges
+---------------
+
+Signal ports leave the block at the two ends of the spine. Ingress, reset,
+``scan_en`` and the scan ports of the western partitions are on the west
+edge. Egress, the reject report, the fill port and the scan ports of the
+eastern partitions are on the east edge. ``clk`` is on the north edge. The
+edge pins are 0.240 um deep and alternate between M4 and M6, two ports at
+each position. The positions are 0.192 um or more apart and spread evenly
+over the spine's height less 1.08 um at each end, which in the revised block
+is 91.288 to 145.288 um. Buses keep their bit order from the north end down.
+
+The pins by edge and layer are listed below.
+
+=======  =======  ======  =================================================
+Edge     Layer    Pins    Ports
+=======  =======  ======  =================================================
+north    M7       1       ``clk``, 0.032 x 0.256 um, on the M7 track at or
+                          west of the middle (134.736 um)
+west     M4, M6   184     ``rst_n``, ``scan_en``, 20 scan ports,
+                          ingress channel
+east     M4, M6   545     egress channel, reject report, fill request and
+                          response, 20 scan ports
+every    M8, M9   \-      ``VDD`` and ``VSS`` straps (section 8)
+=======  =======  ======  =================================================
+
+The port tables below give the edge and budget of every port. Budgets are
+those of section 4.
+
+The clock, reset and scan ports are listed below.
+
+=====================  =====  =====  ======  ============================
+Port                   Dir    Width  Edge    Budget (ps)
+=====================  =====  =====  ======  ============================
+``clk``                in     1      north   \-
+``rst_n``              in     1      west    470
+``scan_en``            in     1      west    470 in func, 4000 in shift
+``scan_in[3:0]``       in     4      west    as ``scan_en``
+``scan_out[3:0]``      out    4      east    as ``scan_en``
+``scan_in[7:4]``       in     4      west    as ``scan_en``
+``scan_out[7:4]``      out    4      west    as ``scan_en``
+``scan_in[11:8]``      in     4      east    as ``scan_en``
+``scan_out[11:8]``     out    4      east    as ``scan_en``
+``scan_in[15:12]``     in     4      west    as ``scan_en``
+``scan_out[15:12]``    out    4      west    as ``scan_en``
+``scan_in[19:16]``     in     4      east    as ``scan_en``
+``scan_out[19:16]``    out    4      east    as ``scan_en``
+=====================  =====  =====  ======  ============================
+
+The ingress channel is listed below.
+
+======================  =====  =====  ======  ===========
+Port                    Dir    Width  Edge    Budget (ps)
+======================  =====  =====  ======  ===========
+``ingress_valid``       in     1      west    420
+``ingress_header``      in     160    west    420
+``ingress_ready``       out    1      west    420
+======================  =====  =====  ======  ===========
+
+The egress channel and reject report are listed below.
+
+======================  =====  =====  ======  ===========
+Port                    Dir    Width  Edge    Budget (ps)
+======================  =====  =====  ======  ===========
+``egress_valid``        out    1      east    380
+``egress_header``       out    160    east    380
+``egress_reject``       out    32     east    380
+``egress_ready``        in     1      east    380
+======================  =====  =====  ======  ===========
+
+The fill request is listed below.
+
+======================  =====  =====  ======  ===========
+Port                    Dir    Width  Edge    Budget (ps)
+======================  =====  =====  ======  ===========
+``fill_req_valid``      out    1      east    470
+``fill_req_data``       out    64     east    470
+``fill_req_ready``      in     1      east    470
+======================  =====  =====  ======  ===========
+
+The fill response is listed below. It has no ready, and the block takes a
+response in any cycle.
+
+======================  =====  =====  ======  ===========
+Port                    Dir    Width  Edge    Budget (ps)
+======================  =====  =====  ======  ===========
+``fill_rsp_valid``      in     1      east    470
+``fill_rsp_tag``        in     7      east    470
+``fill_rsp_error``      in     1      east    470
+``fill_rsp_data``       in     256    east    470
+======================  =====  =====  ======  ===========
+
+3.2 Partition pins
+------------------
+
+Every signal pin of ``tdf_slice`` is an M5 shape 0.192 um deep on an M5 track,
+touching the spine edge (the south edge in the partition's own coordinates),
+so that the top's M5 wire meets it end-on. The pins sit between the two SRAM
+columns (17.80 to 106.184 um) in data-flow order, at least two tracks apart,
+on tracks clear of the partition's own M5 straps and of the ends of the
+spine's M5 straps. An M5 pin keeps its x position in a mirrored copy. ``clk``
+is an M6 pin of 0.64 x 0.16 um centred on the outline (61.992, 42.39 um),
+inside the middle reserved band, where the top's H-tree leg ends. ``VDD`` and ``VSS`` are the partition's M6
+straps outside the reserved bands, which the top reaches from its M7 straps.
+
+The pins by edge and layer are listed below.
+
+=============  =======  ======  ==============================================
+Edge           Layer    Pins    Ports
+=============  =======  ======  ==============================================
+spine edge     M5       397     every signal port but ``clk``
+centre         M6       1       ``clk``
+over the area  M6       \-      ``VDD`` and ``VSS`` straps
+=============  =======  ======  ==============================================
+
+Every partition port is registered inside the partition and again at the top,
+and every port has a budget of 565 ps in the functional mode. The scan ports
+have 4000 ps in shift.
+
+The clock, reset and scan ports of the partition are listed below.
+
+=================  =====  =====  ================================================
+Port               Dir    Width  Function
+=================  =====  =====  ================================================
+``clk``            in     1      clock, from the top's H-tree leg
+``rst_n``          in     1      reset from the top's reset register
+``scan_en``        in     1      scan shift enable
+``scan_in``        in     4      scan chain inputs
+``scan_out``       out    4      scan chain outputs
+=================  =====  =====  ================================================
+
+The dispatch and verdict ports of the partition are listed below.
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==========================================
+``dispatch_valid``     in     1      one-cycle pulse, one transfer
+``dispatch_data``      in     67     dispatched transfer
+``dispatch_credit``    out    1      one pulse for each input-queue slot freed
+``verdict_valid``      out    1      one-cycle pulse, one verdict
+``verdict_data``       out    10     tracker entry and reason
+=====================  =====  =====  ==========================================
+
+The fill ports of the partition are listed below.
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==========================================
+``fill_req_valid``     out    1      one-cycle pulse, one fill request
+``fill_req_data``      out    42     line and miss-tracker entry
+``fill_req_credit``    in     1      one pulse for each request slot freed
+``fill_rsp_valid``     in     1      response for this partition
+``fill_rsp_tag``       in     5      miss entry being answered
+``fill_rsp_error``     in     1      the table line could not be read
+``fill_rsp_data``      in     256    the 32-byte table line
+=====================  =====  =====  ==========================================
+
+3.3 Figures
+-----------
+
+The pins of runs R6 and R8 are given below, as read from their final
+databases. Positions are pin centres.
+
+==================================  =========================  ===========
+Figure                              Value                      Source
+==================================  =========================  ===========
+Block west edge                     92 M4 and 92 M6 pins,      run R8
+                                    y = 92.08 to 144.53 um
+Block east edge                     273 M4 and 272 M6 pins,    run R8
+                                    y = 92.17 to 144.40 um
+Block ``clk``                       M7, x = 134.736 um         run R8
+Block supply pins, M9               30 ``VDD`` and 30 ``VSS``  run R8
+                                    strap ends on the north
+                                    and on the south edge
+Block supply pins, M8               25 ``VDD`` and 26 ``VSS``  run R8
+                                    strap ends on the west
+                                    and on the east edge
+Block supply pins, M7               50 ``VDD`` and 49 ``VSS``  run R8
+                                    strap ends on the north
+                                    and on the south edge
+Partition spine edge                397 M5 pins,               run R6
+                                    x = 18.20 to 106.09 um
+Partition ``clk``                   M6, centre at 61.992,      run R6
+                                    42.39 um
+Partition supply pins               24 ``VDD`` and 24 ``VSS``  run R6
+                                    M6 shapes
+==================================  =========================  ===========
+
+4 Port budgets, drivers and loads
+=================================
+
+A budget is the part of the period that lies outside the block: the latest
+arrival of an input, or the required time of an output, after the mean clock
+arrival at the block's own registers (section 5). The minimum input and
+output delay of every port is 0 ps. Every input is characterized as driven by
+``BUFx4_ASAP7_75t_R``, and every output as driving 3 fF at the block and
+4.2 fF at the partition, which is about 20 um of M4 and M5 in the channel and
+one register input.
+
+The budgets of the block are listed below.
+
+==================================  ========  ===========  ===========
+Ports                               Mode      Input (ps)   Output (ps)
+==================================  ========  ===========  ===========
+``ingress_*``                       both      420          420
+``egress_*``                        both      380          380
+``fill_req_*``, ``fill_rsp_*``      both      470          470
+``rst_n``                           both      470          \-
+``scan_en``, ``scan_in``            func      470          \-
+``scan_out``                        func      \-           470
+``scan_en``, ``scan_in``            shift     4000         \-
+``scan_out``                        shift     \-           4000
+==================================  ========  ===========  ===========
+
+The partition keeps 40% of the period on each side of its boundary
+(376 ps) and gives the channel wire 20% (188 ps), so every partition port has
+941 - 376 = 565 ps outside, in both modes. Only the scan ports differ, with
+4000 ps in shift.
+
+The measured figures are given below.
+
+==================================  =======================  ===========================
+Figure                              Value                    Source
+==================================  =======================  ===========================
+Setup slack, block alone, SS        +4.6 ps on               ``signoff``, run R8
+                                    ``egress_ready``
+Hold slack, block alone, FF         +6.0 ps                  ``signoff``, run R8
+Setup slack, partition alone, SS    +3.1 ps                  ``signoff``, run R6
+Hold slack, partition alone, FF     +4.7 ps                  ``signoff``, run R6
+Setup slack, both levels flat, SS   -21.9 ps on              own check, runs R6 and R8
+                                    ``egress_ready``, TNS
+                                    -781.9 ps, 93 endpoints
+Hold slack, both levels flat, SS    +14.5 ps                 own check, runs R6 and R8
+Hold slack, both levels flat, FF    +4.7 ps                  own check, runs R6 and R8
+Slew, worst pin, block, SS          0.315 ns, 0 pins over    ``signoff``, run R8
+Slew, worst pin, block, TT          0.325 ns, 13 pins over   ``signoff``, run R8, fails
+                                    0.32 ns
+Slew, worst pin, block, FF          0.348 ns, 38 pins over   ``signoff``, run R8, fails
+                                    0.32 ns
+Slew, worst pin, partition          0.282 ns at SS, 0 pins   ``signoff``, run R6
+                                    over
+Slack of each port group            not measured             \-
+==================================  =======================  ===========================
+
+Flat setup at SS in the functional mode is open. The 93 failing endpoints are
+egress skid registers, reached from ``egress_ready`` through one net of 115
+loads in the fill unit, driven by a ``BUFx24``. The net and the gate behind it
+take 152 ps, and the capturing registers are clocked at 318 ps against the
+394 ps from which the flat check counts the port's budget. That reference is
+the mean clock arrival of all registers, four fifths of which lie in the
+partitions, while the spine's registers arrive about 40 ps earlier after
+routing than on the estimate that the clock scripts balance. The 5% derate on
+both clocks adds about 35 ps.
+
+The same net fails the slew check of run R8 at TT and FF, though it was under
+the limit on its global routes. The repair at global route now aims 15% below
+the limit (commit ``a1f8159``), and top run R9 checks the slew. Block and
+partition each meet their own budgets alone.
+
+5 Clock
+=======
+
+5.1 H-tree
+----------
+
+``clk`` enters at the middle of the north edge on M7. The H-tree is placed by
+``flow/tdf_top/htree.tcl``. A root buffer ``clkbuf_htree_root``
+(``BUFx16f_ASAP7_75t_L``) sits in the spine on the vertical axis between the
+partition pins and drives the trunk ``clk_trunk`` on M7, up the north channel
+and down the south channel. At the partitions' centre height a channel driver
+(``clkbuf_htree_north`` and ``clkbuf_htree_south``, ``BUFx12f_ASAP7_75t_L``)
+drives the M6 legs ``clk_leg_north`` and ``clk_leg_south`` west and east on the
+reserved band to the four partition ``clk`` pins. Each partition builds its
+own tree from that pin.
+
+Two heads beside the root drive the spine's own trees, one for free
+registers (``clkbuf_spine_free``) and one for clock gates
+(``clkbuf_spine_gates``). After the tree is built, ``clock_post.tcl`` hangs
+each spine SRAM on a buffer of its own at the leaf level of the free tree and
+delays the spine's groups and the trunk halves (``clkdelay_spine`` and
+``clkbuf_htree_<side>_delay`` cells) until the spine registers arrive with the
+partition registers, as the partition's timing view gives their latency.
+``global_route_post.tcl`` repeats the match on the global routes, because the
+trunk and legs run on M7 and M6 while the tree step estimates them on M5. The
+procedures of both steps are in ``clock_balance.tcl``.
+
+5.2 Balancing on the die
+------------------------
+
+The die's tree should reach the block's ``clk`` pin so that the die's own
+registers at a filter port see the clock at the same time as the block's port
+registers. These registers see it one port-register latency after the pin,
+and the figures below give that latency at each corner. A die register
+clocked earlier or later than that shifts the budget of section 4 by the
+difference.
+
+5.3 Figures
+-----------
+
+The clock figures of runs R6 and R8 are given below. The own checks
+read the arrivals late, with the 5% OCV derate of the SDC. The ``signoff``
+figures are the mean of early and late arrival.
+
+=============================================  ====================  ============================
+Figure                                         Value                 Source
+=============================================  ====================  ============================
+Tap arrival behind partition ``clk``, SS       171.6 to 172.7 ps     own check, runs R6 and R8
+Tap arrival, FF                                100.0 to 100.9 ps     own check, runs R6 and R8
+Tap arrival, TT                                not measured          \-
+Tap spread, SS and FF                          1.1 ps, 0.9 ps        own check, runs R6 and R8
+Insertion delay, latest flip-flop, SS          421.7 ps              own check, runs R6 and R8
+Latest flip-flop, FF                           249.0 ps              own check, runs R6 and R8
+Earliest flip-flop, SS and FF                  335.8 ps, 199.9 ps    own check, runs R6 and R8
+Skew over both levels, SS and FF               85.9 ps, 49.1 ps      own check, runs R6 and R8
+Block port registers, mean latency, SS         342.1 ps              ``signoff``, run R8
+Block port registers, mean latency, TT         252.8 ps              ``signoff``, run R8
+Block port registers, mean latency, FF         203.3 ps              ``signoff``, run R8
+Block port registers, skew, SS, TT, FF         34.1, 21.9, 16.6 ps   ``signoff``, run R8
+Partition port registers, latency, SS          217.1 ps              ``signoff``, run R6
+Partition port registers, latency, TT          159.7 ps              ``signoff``, run R6
+Partition port registers, latency, FF          128.2 ps              ``signoff``, run R6
+Partition port registers, skew, SS, TT, FF     29.1, 23.2, 20.1 ps   ``signoff``, run R6
+Clock slew, worst register pin, TT, block      43.1 ps (limit 60)    ``signoff``, run R8
+Clock slew, worst register pin, TT, partition  33.4 ps (limit 60)    ``signoff``, run R6
+=============================================  ====================  ============================
+
+The block's port registers are the 1,161 registers behind its ports, and the
+partition's are its 544. The port-register skew is the largest offset of one
+of them from their mean latency. The partition latency counts from the
+partition's ``clk`` pin.
+
+6 Reset
+=======
+
+``rst_n`` is synchronous and active low. It must be held low for at least 4
+cycles of ``clk``. The block registers it twice and each partition once more,
+so the logic enters and leaves reset 2 cycles (spine) or 3 cycles (partitions)
+after the port. After reset the spine clears its 256 contexts and each
+partition its 256 tag sets, and ``ingress_ready`` stays low until both have
+finished. The die must keep ``clk`` running during reset, because the reset
+is sampled. The behaviour at each port is given in the TDISP Security Filter
+Interface, section 6.
+
+The figures are given below.
+
+=============================================  ====================  ============================
+Figure                                         Value                 Source
+=============================================  ====================  ============================
+Reset of 4 cycles in mid-traffic, and of 4 to   pass                  testbench run ``reset`` on
+6 cycles at each cycle of a transfer                                 RTL and final netlists, runs
+                                                                     R6 and R8
+``rst_n`` budget met, block and partition      yes                   ``signoff``, runs R6 and R8
+=============================================  ====================  ============================
+
+7 Scan
+======
+
+The block has 20 full-scan chains of ``SDFH`` flip-flops, stitched by location.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3 run
+through the spine, from the west edge to the east edge. Chains 4 to 19 run
+through the partitions, four each, and both ends of a partition's chains lie
+on the edge nearer to it. ``scan_en`` is held high for the whole shift, which
+also opens every clock gate through its test enable, and the shift mode is
+timed at 100 MHz. Every ``SDFH`` stage inverts, so a chain of odd length delivers its
+input inverted at ``scan_out``.
+
+The chain lists are written by the flow as ``scan_chains.txt`` in each level's
+results folder, one line per chain with its length and its flip-flops from
+``scan_in`` to ``scan_out``. The top flow writes the list of all 20 chains
+into its work folder, with the partition's four chains once for each copy.
+
+The chains of runs R6 and R8 are listed below.
+
+=========  ============  ==========  ==========  ==========================
+Chains     Level         In edge     Out edge    Lengths
+=========  ============  ==========  ==========  ==========================
+0 to 3     spine         west        east        1,016 (x3), 1,017
+4 to 7     ``u_slice0``  west        west        1,015, 1,016 (x3)
+8 to 11    ``u_slice1``  east        east        1,015, 1,016 (x3)
+12 to 15   ``u_slice2``  west        west        1,015, 1,016 (x3)
+16 to 19   ``u_slice3``  east        east        1,015, 1,016 (x3)
+=========  ============  ==========  ==========  ==========================
+
+The figures are given below.
+
+=============================================  ====================  ============================
+Figure                                         Value                 Source
+=============================================  ====================  ============================
+Scan flip-flops, block                         20,317                chain lists, runs R6 and R8
+Inverting chains (odd length)                  3, 4, 8, 12, 16       chain lists, runs R6 and R8
+Shift simulation, 20 chains                    not measured          not run on runs R6 and R8
+Setup slack in shift, SS, block                +5,645 ps             ``signoff``, run R8
+Setup slack in shift, SS, partition            +5,731 ps             ``signoff``, run R6
+Hold slack in shift, FF, block                 +6.0 ps               ``signoff``, run R8
+Hold slack in shift, FF, partition             +4.7 ps               ``signoff``, run R6
+Test patterns and fault coverage               not measured          \-
+=============================================  ====================  ============================
+
+8 Power
+=======
+
+8.1 Supply pins and bumps
+-------------------------
+
+``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide. The straps
+of one net repeat every 9 um, and the two nets alternate 4.5 um apart, with
+M8 horizontal and M9 vertical. The die feeds the block from a bump array
+over it. Each supply has its own bumps on a 45 um square grid, the ``VSS``
+grid sits half a pitch off the ``VDD`` grid in both axes, and the array is
+centred on the block. Each bump's 16 um pad covers two M9 straps of its own
+net, 4.5 um either side of its centre, with one strap of the other net
+between them. Sign-off feeds each supply at three points on each of those two
+straps under every pad, so the die's bumps must lie at these positions for
+the IR figures to hold.
+
+The bump array of the revised block, derived from the rule above, has sites
+every 22.5 um in 12 columns and 10 rows, which gives 30 ``VDD`` and 30 ``VSS``
+bumps. The power sources that the flow of run R8 writes hold this array, six
+feed points for each bump, but the sign-off of run R8 did not read them
+(section 8.3).
+
+8.2 IR-drop budget
+------------------
+
+Static IR drop is at most 3% per rail over both levels, from the bumps to a
+cell. It is shared as 2.0% for the block, from the bumps to the spine's
+cells and the partition pins, and 1.0% inside a partition, from its M6 pins. Each level is analysed
+with ideal supplies at its own feed points (the bump points for the block,
+the M6 supply pins for the partition), so the two drops add. Drop in the
+die's bumps and package is outside these figures. Sign-off takes each SRAM's
+power from its Liberty view at the bench workload. For the tracker SRAMs this
+is above the specification's IR figure (5.9 mW against 2 mW in run R8), and
+for the other SRAMs it is below (3.0 mW against 3.5 mW for the 256x64 and
+6 mW for the 256x128, in runs R6 and R8).
+
+8.3 Figures
+-----------
+
+The power figures of runs R6 and R8 are given below. They are
+estimates, because the SRAMs' power is only what their typical Liberty views
+state (section 10).
+
+=============================================  ====================  ============================
+Figure                                         Value                 Source
+=============================================  ====================  ============================
+Bumps under the block                          30 ``VDD``, 30        power sources written by
+                                               ``VSS``               the flow, run R8
+Feed points                                    180 ``VDD``, 180      power sources written by
+                                               ``VSS``               the flow, run R8
+IR drop, block, ``VDD`` and ``VSS``            not measured in run   \-
+                                               R8; the power
+                                               sources of the old
+                                               die stopped the
+                                               check
+IR drop, partition, ``VDD`` and ``VSS``        0.60%, 0.61%          ``signoff``, run R6
+                                               (4.19, 4.27 mV)
+IR drop, both levels added, worst rail         not measured          \-
+Power, spine, bench workload, TT               38.7 mW               ``signoff``, run R8
+Power, partition, bench workload, TT           26.2 mW               ``signoff``, run R6
+Power, whole block                             143.5 mW              sum of the spine (run R8)
+                                                                     and four partitions (run R6)
+=============================================  ====================  ============================
+
+The block's sign-off in run R8 read the power sources held in its
+configuration, which were still the bumps of the first die and lie on no strap
+of the revised block, so its IR check stopped before any analysis. The
+configuration now takes the sources that the flow of run R8 wrote (commit
+``a1f8159``), and top run R9 gives the block's drop. The partition's worst
+drop lies at data bank 0 (``u_lookup.u_data_bank0``) on both rails. The
+spine's figure counts each partition at 0 mW, which is all that the
+partition's timing view states, so the whole block is given as the sum of the
+two levels.
+
+9 Layers
+========
+
+The block uses M1 to M9, so the die routes no signal over it.
+
+The use of each layer is listed below.
+
+=======  =================================================  ============================================
+Layer    Block (spine and channels)                         Partition
+=======  =================================================  ============================================
+M1       rails, cell pins                                   rails, cell pins
+M2       rails, signals                                     rails, signals
+M3       signals                                            signals
+M4       signals, edge pins                                 signals, SRAM pins
+M5       signals, spine straps                              signals, straps, spine-edge pins
+M6       signals, edge pins, H-tree legs and spine          two thirds of the tracks, straps, ``clk``
+         crossings on the reserved bands over partitions    pin
+M7       H-tree trunk, ``clk`` pin, signals, straps every   not used
+         5.376 um (0.544 um wide)
+M8, M9   supply mesh and pins only                          not used
+=======  =================================================  ============================================
+
+The partition keeps a third of its M6 tracks free for the block, in seven
+bands symmetric about its horizontal centre line so that the mirrored copies
+see the same bands. The partition of run R6 has 1,325 M6 tracks, and the
+script reserves bands of 64 tracks (4.096 um) every 12.096 um. The middle band
+holds the ``clk`` pin. The keep-outs of both levels are listed below.
+
+===============================================  ================================================
+Keep-out                                         Size
+===============================================  ================================================
+Block edge to partition                          5.40 um, before snapping
+Block core inset                                 1.08 um on every side
+Spine SRAM placement halo and row halo           1.08 um
+Spine SRAM power-grid halo                       0.54 um
+Partition power-grid halo at the block           0.54 um, with M6 to M7 vias only
+Edge pins from the spine's ends                  1.08 um
+Partition SRAM row halo                          1.08 um at the sides, 0 above and below
+Partition core inset                             one row (0.27 um) at the north and south edges
+===============================================  ================================================
+
+10 SRAMs
+========
+
+The block holds 16 SRAMs, four in the spine and three in each partition. They
+are the kit's ``fakeram`` and ``fakeregfile`` macros, which have a typical
+timing view only and no layout: the GDS holds empty cells of their names,
+which the die's own macros must replace.
+
+The SRAMs of runs R6 and R8 are listed below, in block coordinates.
+A partition SRAM's orientation is that of the SRAM inside the partition
+combined with that of the copy.
+
+======================================================  =====================  ===========  ========================
+Instance                                                Master                 Orientation  Origin (um), runs R6, R8
+======================================================  =====================  ===========  ========================
+``u_context.u_context_sram.u_macro``                    ``fakeram_256x64``     MY           12.960, 97.296
+``u_tracker.u_header0.u_macro``                         ``fakeregfile_64x64``  MY           214.218, 104.304
+``u_tracker.u_header1.u_macro``                         ``fakeregfile_64x64``  MY           229.068, 104.304
+``u_tracker.u_header2.u_macro``                         ``fakeregfile_64x64``  MY           243.918, 104.304
+``u_slice0/u_lookup.u_tag_array.u_macro``               ``fakeram_256x128``    MY           5.376, 146.752
+``u_slice0/u_lookup.u_data_bank0.u_macro``              ``fakeram_256x64``     R0           112.640, 146.752
+``u_slice0/u_lookup.u_data_bank1.u_macro``              ``fakeram_256x64``     R0           112.640, 188.848
+``u_slice1/u_lookup.u_tag_array.u_macro``               ``fakeram_256x128``    MY           140.160, 146.752
+``u_slice1/u_lookup.u_data_bank0.u_macro``              ``fakeram_256x64``     R0           247.424, 146.752
+``u_slice1/u_lookup.u_data_bank1.u_macro``              ``fakeram_256x64``     R0           247.424, 188.848
+``u_slice2/u_lookup.u_tag_array.u_macro``               ``fakeram_256x128``    R180         5.376, 5.824
+``u_slice2/u_lookup.u_data_bank0.u_macro``              ``fakeram_256x64``     MX           112.640, 47.824
+``u_slice2/u_lookup.u_data_bank1.u_macro``              ``fakeram_256x64``     MX           112.640, 5.728
+``u_slice3/u_lookup.u_tag_array.u_macro``               ``fakeram_256x128``    R180         140.160, 5.824
+``u_slice3/u_lookup.u_data_bank0.u_macro``              ``fakeram_256x64``     MX           247.424, 47.824
+``u_slice3/u_lookup.u_data_bank1.u_macro``              ``fakeram_256x64``     MX           247.424, 5.728
+======================================================  =====================  ===========  ========================
+
+The sizes are 16.72 x 84 um (``fakeram_256x128``), 16.72 x 42 um
+(``fakeram_256x64``) and 8.36 x 28 um (``fakeregfile_64x64``). In the
+partition the tag array and the data banks stand at the full core height,
+flush with the west and east edges.
+
+The SRAM timing views are typical only. They serve every corner with a 10%
+derate instead of 5%, and their power is what the view states at the bench
+workload. The figures that rest on them are estimates:
+
+* every setup and hold slack of a path that starts or ends at an SRAM, at
+  both levels and flat, and the partition timing views that carry such paths
+  to the block;
+* the hold repair at the SRAM inputs, and so part of the hold-buffer share;
+* the power of both levels and every IR-drop figure of section 8.
+
+The SRAMs have no layout, so DRC and LVS do not cover their insides.
+
+11 Hand-off files
+=================
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``,
+where LEVEL is ``tdf_top`` or ``tdf_slice``. The block's views are for the
+die, and the partition's are those that the block was built on.
+
+The files of each level are listed below.
+
+=====================================  ==========================================================
+File                                   Content
+=====================================  ==========================================================
+``LEVEL.gds``                          the layout, with empty cells for the SRAMs and, in the
+                                       block's, the partition's layout merged in
+``LEVEL.lef``                          the abstract: outline, pins and obstructions
+``LEVEL_slow.lib``, ``_typical``,      timing and power at SS, TT and FF
+``_fast``
+``LEVEL.v``                            the final netlist, without supply connections
+``LEVEL.pg.v``                         the same netlist with ``VDD`` and ``VSS`` connected
+``LEVEL_slow.spef``, ``_typical``,     parasitics extracted from the final layout
+``_fast``
+``LEVEL.func.sdc``,                    the constraints of the two modes, with the budgets of
+``LEVEL.shift.sdc``                    section 4
+=====================================  ==========================================================
+
+The H-tree script (``flow/tdf_top/htree.tcl`` and the scripts of section 5.1)
+is part of the repository, not of the hand-off folder. The kit's extraction
+rules have a single corner, so the SPEF files of one level are the same
+extraction.

@@ -47,7 +47,7 @@ and so is the 61.0 ps TT clock slew: the worst register clock-pin slew is
 
 The power sources in the configuration still held the bumps of the old die;
 they are generated again from this run (commit ``a1f8159``). The 38 slew
-misses (13 at TT, none at SS) all lie on one net of 115 loads in the fill
+misses (13 at TT, none at SS) all lie on one net of 115 loads in the egress
 unit, driven by a BUFx24 placed by the repair at global route, whose
 estimate had kept it under the limit. The repair at global route now aims
 15% below the limit, which top run R9 checks. Levels failed because the

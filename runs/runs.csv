@@ -12,3 +12,4 @@ tdf_top,R5,final,6.1,0.0,6.0,0,0,3302,72fb31f
 tdf_slice,R6,final,3.1,0.0,4.7,0,0,6203,51ae0ae
 tdf_top,R7,route (stopped),7.7,0.0,10.1,0,820,,17d944f
 tdf_top,R8,final,4.6,0.0,6.0,0,0,3298,441830e
+tdf_top,R9,final,8.2,0.0,3.0,0,0,3304,a1f8159

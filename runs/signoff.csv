@@ -21,15 +21,15 @@ tdf_top,bench_hit_headers_per_cycle,1
 tdf_top,bench_hit_latency_cycles,13
 tdf_top,bench_one_slice_headers_per_cycle,1
 tdf_top,bench_transfers_held_by_stalled_egress,72
-tdf_top,cell_area_um2,3302.33
-tdf_top,core_area_um2,61804.3
-tdf_top,die_area_um2,62883
+tdf_top,cell_area_um2,3304.27
+tdf_top,core_area_um2,62741.9
+tdf_top,die_area_um2,63831
 tdf_top,excepted_endpoints,0
 tdf_top,exceptions,2
-tdf_top,hold_slack_ns,0.006003
+tdf_top,hold_slack_ns,0.002987
 tdf_top,period_ns,0.941
-tdf_top,power_mw,143.442
-tdf_top,setup_slack_ns,0.006073
+tdf_top,power_mw,143.473
+tdf_top,setup_slack_ns,0.008164
 tdf_top,synth_cells,15871
 tdf_top,timed_endpoints,19868
-tdf_top,wire_length_um,250157
+tdf_top,wire_length_um,255406

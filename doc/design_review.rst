@@ -63,15 +63,15 @@ R18     serious     The height floor of R8 holds 3.36 um halos above and    SRAM
                     below the tag array, whose pins all lie on one          sides only, width from 52% of the frozen area,        ``die_area_um2`` goal at both levels
                     vertical edge, so the halos serve nothing and the       aspect 1.46
                     aspect is 1.28 against about 3:2
-R19     serious     The top drops vias onto M4 and M6 spine-edge pins at    Pins on M5 tracks touching the edge, met end-on by    top run R7, ``signoff`` drc and routing at
-                    the boundary, beside the partition's own M5 and cuts    the top's M5, and the abstract shows the partition's  the top
+R19     serious     The top drops vias onto M4 and M6 spine-edge pins at    Pins on M5 tracks touching the edge, met end-on by    top runs R8 and R9, ``signoff`` drc and
+                    the boundary, beside the partition's own M5 and cuts    the top's M5, and the abstract shows the partition's  routing at the top
                     that the abstract hides (259 DRC errors in R5), and     own shapes along that edge
                     mirrored copies' M4 pins lie off the top's M4 tracks
 R20     serious     At 312 rows the one-row inset leaves an 83.70 um core,  314 rows (84.78 um), a core of 312 rows, SRAM         partition run R6, flow through placement in
                     shorter than the 84 um SRAM columns, and the macro      origins on the 0.048 um grid, no vertical macro halo  CI
                     placer stops (MPL-0006)
 R21     minor       Pins spread evenly along the edge fall under the        The pin script skips the windows of all three         floorplan check in CI, partition run R6,
-                    partition's own M5 straps (the cause of R4's second                                                           top run R7
+                    partition's own M5 straps (the cause of R4's second                                                           top run R8
                     router marker) and under the ends of the spine's M5
                     straps at two phases
 R22     minor       M3 pins would lie 0.012 um off the top's M3 tracks,     No M3 pins                                            floorplan check in CI (pins on M5 only)

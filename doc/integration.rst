@@ -26,13 +26,15 @@ each. A figure marked "not measured" has no measurement in either run.
 Partition run R6 passes sign-off. Top run R8 does not, and the following items
 are open:
 
-* The slew check fails at TT and FF on one net of 115 loads in the fill unit
-  (section 4). The repair at global route now aims 15% below the limit
-  (commit ``a1f8159``), and top run R9 checks it.
+* The slew check fails at TT and FF on one net of 115 loads in the egress
+  unit (section 4). With the repair at global route aiming 15% below the
+  limit (commit ``a1f8159``), top run R9 cleared TT and left 14 pins at FF,
+  worst 0.326 ns against 0.32 ns.
 * Flat timing of both levels misses setup at SS by 21.9 ps on
-  ``egress_ready`` (section 4).
-* The block's IR drop was not measured, because its sign-off stopped on the
-  power sources of the first die (section 8).
+  ``egress_ready`` (section 4), and by 16.0 ps in run R9.
+* The block's IR drop was not measured in run R8, because its sign-off
+  stopped on the power sources of the first die. Run R9 gives 1.41% (section
+  8).
 * The levels check failed because the partition's own sign-off of run R6
   still failed at that time on a stale pending row of its routing check. The
   row has since been removed, and run R6 passes. The record check failed
@@ -561,25 +563,23 @@ Bumps under the block                          30 ``VDD``, 30        power sourc
                                                ``VSS``               the flow, run R8
 Feed points                                    180 ``VDD``, 180      power sources written by
                                                ``VSS``               the flow, run R8
-IR drop, block, ``VDD`` and ``VSS``            not measured in run   \-
-                                               R8; the power
-                                               sources of the old
-                                               die stopped the
-                                               check
+IR drop, block, ``VDD`` and ``VSS``            1.30%, 1.41%          ``signoff``, run R9
+                                               (9.12, 9.84 mV, at
+                                               the tracker SRAMs)
 IR drop, partition, ``VDD`` and ``VSS``        0.60%, 0.61%          ``signoff``, run R6
                                                (4.19, 4.27 mV)
-IR drop, both levels added, worst rail         not measured          \-
+IR drop, both levels added, worst rail         2.02% at most, as     runs R6 and R9
+                                               the sum of the two
+                                               worst drops
 Power, spine, bench workload, TT               38.7 mW               ``signoff``, run R8
 Power, partition, bench workload, TT           26.2 mW               ``signoff``, run R6
 Power, whole block                             143.5 mW              sum of the spine (run R8)
                                                                      and four partitions (run R6)
 =============================================  ====================  ============================
 
-The block's sign-off in run R8 read the power sources held in its
-configuration, which were still the bumps of the first die and lie on no strap
-of the revised block, so its IR check stopped before any analysis. The
-configuration now takes the sources that the flow of run R8 wrote (commit
-``a1f8159``), and top run R9 gives the block's drop. The partition's worst
+The block's sign-off in run R8 read the power sources of the first die and
+stopped. Top run R9 (commit ``a1f8159``) takes the sources that the flow
+wrote for the revised block, and gives the block's drop above. The partition's worst
 drop lies at data bank 0 (``u_lookup.u_data_bank0``) on both rails. The
 spine's figure counts each partition at 0 mW, which is all that the
 partition's timing view states, so the whole block is given as the sum of the

@@ -11,7 +11,7 @@ of the sign-off configuration are those of the revised die. The clock tree
 database of R8 was copied and ``make -f flow/flow.mk LEVEL=tdf_top final``
 was run on it. The repair found 263 slew violations on the estimate (R8:
 227) and inserted 834 buffers (R8: 802). Detailed routing fell from 6,539
-markers to none in seven iterations and 38 minutes.
+markers to none in seven iterations and 37 minutes.
 
 2 Sign-off
 ==========

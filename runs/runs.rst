@@ -22,18 +22,24 @@ detailed routing on.
 
 The record of each run is a file of its own in this folder.
 
-==========  ===========================  =========================================
-Run         Record                       Subject
-==========  ===========================  =========================================
-P1          ``p1_slice_place.rst``       first synthesis and placement, partition
-P2          ``p2_top_place.rst``         first placement of the top level
-R1          ``r1_slice_route.rst``       partition scan, clock tree, routing and sign-off
-R2a to R2c  ``r2_top_route_early.rst``   top level routed on early partition views
-R3          ``r3_top_route.rst``         top level on the routed partition views, stopped
-S1          ``s1_signoff.rst``           first sign-off of both levels and the own checks
-R4          ``r4_slice_route.rst``       partition with widened M6 pins, routed and signed off
-R4, R5     ``r5_top_route.rst``         top level on the final partition views, with the new grid
-==========  ===========================  =========================================
+==========  =============================  =========================================================
+Run         Record                         Subject
+==========  =============================  =========================================================
+P1          ``p1_slice_place.rst``         first synthesis and placement, partition
+P2          ``p2_top_place.rst``           first placement of the top level
+R1          ``r1_slice_route.rst``         partition scan, clock tree, routing and sign-off
+R2a to R2c  ``r2_top_route_early.rst``     top level routed on early partition views
+R3          ``r3_top_route.rst``           top level on the routed partition views, stopped
+S1          ``s1_signoff.rst``             first sign-off of both levels and the own checks
+R4          ``r4_slice_route.rst``         partition with widened M6 pins, routed and signed off
+R4, R5      ``r5_top_route.rst``           top level on the final partition views, with the new grid
+R6          ``r6_slice_route.rst``         partition on the revised floorplan, signed off
+R7          ``r7_top_route.rst``           top on the revised floorplan, stopped at 820 markers
+R8          ``r8_top_route.rst``           top on the corrected partition abstract
+R9          ``r9_top_route.rst``           top with a slew margin at global route
+C1          ``c1_clean_signoff.rst``       ``make signoff`` from a clean clone at ``441830e``
+\-          ``tap_spread_hold_share.rst``  tap spread and hold-buffer share of the last runs
+==========  =============================  =========================================================
 
 The layout pictures are made by ``scripts/layout_picture.py`` from the DEF of
 the run, with the M1 rails, the SRAM pins and the reserved M6 bands shown.

@@ -10,21 +10,21 @@ the fill port along a horizontal spine, and four copies of the partition
 `tdf_slice` cache the ownership table, two above and two below the spine.
 The whole design has 16 SRAMs.
 
-![Routed partition](runs/tdf_slice_routed.png)
+![Routed filter](runs/tdf_filter.png)
 
-The picture shows the routed partition `tdf_slice` (run `R4`), with the tag
-array at the west edge, the two data banks at the east edge and the spine-edge
-pins at the bottom. M1 rails are dark red, M4 cyan and M5 green.
+The picture shows the routed filter (partition run `R6`, top run `R9`): the
+die outline, the four partitions with their tag arrays and data banks (dark
+green) and cells (blue), the lower pair mirrored, the spine with its context
+and tracker SRAMs and cells (ochre), and the H-tree trunk and legs (red).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose commits stand in
-[runs/runs.csv](runs/runs.csv); [runs/runs.rst](runs/runs.rst) has the records.
-The routed partition is run `R4` (commit `8556389`) and the top level, routed
-on the partition's final views, is run `R5` (commit `72fb31f`). Each was
-judged by `signoff run signoff/NAME.toml`, and both together by the own
-checks (records `r4_slice_route.rst` and `r5_top_route.rst`). The bench
-figures come from the sign-off runs of both levels.
+The partition is run `R6` (commit `51ae0ae`) and the top run `R9` (commit
+`a1f8159`, restarted at global route from run `R8`, commit `441830e`). Each
+was judged by `signoff run signoff/NAME.toml`, and both together by the own
+checks; records `r6_slice_route.rst` and `r9_top_route.rst` in
+[runs/](runs/runs.rst), one row a run in [runs/runs.csv](runs/runs.csv).
+Figures marked as estimates rest on the SRAMs' typical-only models.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,42 +32,58 @@ figures come from the sign-off runs of both levels.
 | Throughput, burst to one slice | 1 header per cycle | 1.000 | bench `burst` |
 | Hit latency without contention | at most 14 cycles | 13 | bench `workload` |
 | Line and branch coverage | 90% | 100% / 100%, both levels | `signoff` coverage |
-| Setup at SS, partition, routed | no violation | +10.5 ps | `signoff`, run `R4` |
-| Hold at FF, partition, routed | no violation | +3.6 ps | `signoff`, run `R4` |
-| Setup at SS / hold at FF, top, routed | no violation | +6.1 / +6.0 ps | `signoff`, run `R5` |
-| Flat timing across both levels, SS / FF | no violation | setup -7.5 ps (`fill_req_ready` into the fill queue) / hold +2.9 ps | own check, runs `R4` and `R5`, pending |
-| Static IR drop, partition | 1.0% | 0.69% (estimate: SRAM power from their Liberty views) | `signoff`, run `R4` |
-| Static IR drop, top | 2.0% | 1.58% VDD, 1.37% VSS (estimate: SRAM power from their Liberty views) | `signoff`, run `R5` |
-| Insertion delay | at most 600 ps | 422 ps | own check, runs `R4` and `R5` |
-| Skew across the domain | at most 100 ps | 81.5 ps at SS, 52.8 ps at FF | own check, runs `R4` and `R5` |
-| H-tree tap spread at SS | at most 15 ps | 1.5 ps | own check, runs `R4` and `R5` |
-| Hold buffers, share of cell area, partition / top | under 10% | 6.44% / 6.85% | own check, runs `R4` and `R5` |
-| SLVT cells, partition / top | at most 35% | 16.3% / 10.0% | own check, runs `R4` and `R5` |
-| Partition routing and DRC | no marker | 2 router markers, 0 DRC | `signoff`, run `R4`, routing pending |
-| Partition start utilization | 52% | 52.0% | run `R1` |
-| Top routing and DRC | no marker | 0 router markers, 259 DRC at the partitions' spine edges | `signoff`, run `R5`, drc pending |
-| Partition aspect | about 3:2 | 1.28 (4:3) | run `R1`, pending |
-| Channel between partitions | at most 12 um | 10.80 um | run `P2` |
+| Setup at SS / hold at FF, partition, routed | no violation | +3.1 / +4.7 ps | `signoff`, run `R6` |
+| Setup at SS / hold at FF, top, routed | no violation | +8.2 / +3.0 ps | `signoff`, run `R9` |
+| Flat timing across both levels, SS / FF | no violation | setup -16.0 ps (71 input-port endpoints) / hold +4.7 ps | own check, runs `R6` and `R9`, pending |
+| Slew, top | at most 0.32 ns | 0.326 ns at FF on 14 pins of one net; SS and TT pass | `signoff`, run `R9`, pending |
+| Clock slew | at most 60 ps | 33.4 ps partition, 42.5 ps top | `signoff`, runs `R6` and `R9` |
+| Static IR drop, partition / top | 1.0% / 2.0% (3% in all) | 0.61% / 1.41% (estimates) | `signoff`, runs `R6` and `R9` |
+| Insertion delay | at most 600 ps | 421.7 ps | own check |
+| Skew across the domain | at most 100 ps | 85.0 ps at SS, 49.4 ps at FF | own check |
+| H-tree tap spread at SS | at most 15 ps | 1.0 ps (0.9 ps at FF) | own check, [record](runs/tap_spread_hold_share.rst) |
+| Hold buffers, share of cell area, partition / top | under 10% | 6.62% / 6.35% | own check |
+| SLVT cells, partition / top | at most 35% | 16.2% / 10.0% | own check |
+| Routing and DRC, partition / top | no marker | 0 / 0 router markers, 0 / 0 DRC | `signoff`, runs `R6` and `R9` |
+| Partition outline | about 3:2, 52% start | 123.984 x 84.78 um, aspect 1.46, 52.0% | own check, run `R6` |
+| Die | at most 64,500 um2 | 269.568 x 236.79 um, 63,831 um2 | `signoff` goal, run `R9` |
+| Channel between partitions | at most 12 um | 10.80 um | own check |
+| Scan shift, 20 chains | every bit | pass, 2,098 cycles | own simulation, runs `R6` and `R9` |
+
+The measured size of the design is given below, against the specification's
+estimate, with `MISS_ENTRIES` at its maximum of 24.
+
+| Level | Placed cells | SRAMs | Source |
+|---|---|---|---|
+| `tdf_slice`, one copy | 20,221 | 3 | run `R6` |
+| `tdf_slice`, four copies | 80,884 | 12 | run `R6` |
+| `tdf_top` | 20,905 | 4 | run `R9` |
+| Whole filter | 101,789 | 16 | about 112,000 cells and 16 SRAMs estimated |
 
 ## Status
 
 Closed: the specification and plan, the protocol models, the RTL of both
-levels at full size (`MISS_ENTRIES` = 24), the reference model and
-self-checking testbench (lock, design, bench, coverage and mutants pass at
-both levels), constraints by mode, scan insertion with all 20 chains shifting
-in the routed netlists, both levels routed to GDS with a full sign-off run
-each, and the top's IR drop, skew, insertion delay, tap spread, hold-buffer
-and SLVT shares. The RTL is frozen at commit `41aaa70`, with the partition
-outline fixed at 115.776 x 90.72 um and the die at 253.152 x 248.40 um
-(Implementation Plan, section 5.1).
+levels at full size, the reference model and self-checking testbench, the
+constraints by mode, scan with all 20 chains shifting in the routed
+netlists, the revised floorplan (Implementation Plan, section 5, review
+findings R18 to R23), and both levels routed to GDS with no router marker and
+no DRC error. The partition signs off: `signoff run signoff/tdf_slice.toml`
+on run `R6` ends SIGNOFF PASS. The RTL is frozen at commit `41aaa70`.
 
-Both levels' sign-off runs end SIGNOFF OPEN: everything that fails stands in
-`signoff/pending` with its figure. Open: the partition's two router markers; 259 DRC errors of the top
-at the partitions' spine edges (M5 and via spacing); the clock slew at the
-typical corner at two top-level pins (61.0 ps against 60 ps); flat setup at
-SS on `fill_req_ready` (-7.5 ps); and the partition aspect. `make signoff` has
-not been run end to end from a clean checkout; its steps were run one by one
-in the build folder. The design is not signed off.
+Open, each a row of `signoff/pending`: flat setup at SS in the functional
+mode (-16.0 ps on `fill_req_ready` and `egress_ready` paths into spine
+registers that the clock reaches about 70 ps before the budget's reference),
+and the top's slew at FF on one 115-load net (0.326 ns against 0.32 ns). The
+top's sign-off therefore ends SIGNOFF OPEN, and the design is not signed off.
+Both are to be fixed by a scripted ECO stage on the routed top, which does
+not exist yet.
+
+`make signoff` was run from a clean clone with an empty `build/` at commit
+`441830e` (run `C1`, record `c1_clean_signoff.rst`). Its final netlists of
+both levels are identical, bit for bit, to those of runs `R6` and `R8`, so the
+flow repeats exactly at its fixed thread count, and its partition sign-off
+ends SIGNOFF PASS. Run `R9` came later, from the clock tree database of `R8`
+with the global-route step of commit `a1f8159`, and no clean run has
+reproduced it yet. Release 1.0 has not been made.
 
 ## Use
 
@@ -85,6 +101,9 @@ needed for the protocol models only.
 | `make gds` | both levels to GDS, with the partition's abstract and timing views |
 | `make signoff` | both levels rebuilt to GDS, the scan shift simulations, `signoff run` on each level and the own sign-off scripts |
 | `make -f scripts/signoff/signoff.mk own-checks` | the project's own sign-off scripts |
+| `make handoff` | after `make signoff`, the hand-off views of both levels into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |
+| `make picture` | the picture above, from both final databases |
+| `scripts/stage_times.sh` | wall time of every flow stage and `make signoff` step |
 
 ## Documents
 
@@ -96,3 +115,11 @@ needed for the protocol models only.
 | [doc/models.rst](doc/models.rst) | protocol models |
 | [doc/verification.rst](doc/verification.rst) | testbench, runs and mutant results |
 | [doc/signoff.rst](doc/signoff.rst) | the project's own sign-off scripts |
+| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, budgets, clock, power, layers, SRAMs, hand-off files |
+
+## Test inputs
+
+The directed cases, the protocol models' counterexample cases and the scan
+shift patterns are written by the project inside its testbenches, which are
+kept in `tests/cases/`. No test input is taken from elsewhere, so there is no
+`tests/fixtures/` folder.

@@ -61,3 +61,13 @@ SS in the functional mode, -16.0 ps (TNS -561.9 ps over 71 endpoints, R8:
 insertion delay 421.7 ps, tap spread 1.0 ps at SS and 0.9 ps at FF, SLVT
 16.2% and 10.0%, hold cells 6.62% and 6.35% of cell area. The scan shift
 simulation of the routed netlists passes on all 20 chains in 2,098 cycles.
+
+4 Verdict
+=========
+
+With the two rows in ``signoff/pending`` (commit ``8eecd0a``), a full
+``signoff run signoff/tdf_top.toml`` on this run ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tdf_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults

@@ -73,7 +73,8 @@ Open, each a row of `signoff/pending`: flat setup at SS in the functional
 mode (-16.0 ps on `fill_req_ready` and `egress_ready` paths into spine
 registers that the clock reaches about 70 ps before the budget's reference),
 and the top's slew at FF on one 115-load net (0.326 ns against 0.32 ns). The
-top's sign-off therefore ends SIGNOFF OPEN, and the design is not signed off.
+top's sign-off of run `R9` ends SIGNOFF OPEN (29 checks passed, electrical
+open), and the design is not signed off.
 Both are to be fixed by a scripted ECO stage on the routed top, which does
 not exist yet.
 

@@ -705,3 +705,9 @@ The H-tree script (``flow/tdf_top/htree.tcl`` and the scripts of section 5.1)
 is part of the repository, not of the hand-off folder. The kit's extraction
 rules have a single corner, so the SPEF files of one level are the same
 extraction.
+
+``make handoff`` was run on partition run R6 and top run R9. It wrote every
+file above for both levels in 12 minutes, and read each one back: the LEF
+into OpenROAD with its pins against the netlist's ports, each Liberty with
+its pins against the ports, each SPEF for every driven net, and each SDC into
+OpenSTA with the final netlist, without a warning.

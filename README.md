@@ -84,7 +84,11 @@ both levels are identical, bit for bit, to those of runs `R6` and `R8`, so the
 flow repeats exactly at its fixed thread count, and its partition sign-off
 ends SIGNOFF PASS. Run `R9` came later, from the clock tree database of `R8`
 with the global-route step of commit `a1f8159`, and no clean run has
-reproduced it yet. Release 1.0 has not been made.
+reproduced it yet. Release 1.0 has not been made. `signoff run --release` on
+the same databases ends SIGNOFF PASS for `tdf_slice` (run `R6`) and SIGNOFF
+FAIL for `tdf_top` (run `R9`, electrical; the release bars admit no open
+row). `make handoff` wrote and read back every view of both levels from runs
+`R6` and `R9` in 12 minutes.
 
 ## Use
 

@@ -77,13 +77,14 @@ early: place
 views:
 	$(FLOW) LEVEL=tdf_slice views
 
+# The top ends with its ECO stage on the routed database (flow/tdf_top/eco.tcl).
 gds: views
-	$(FLOW) LEVEL=tdf_top final
+	$(FLOW) LEVEL=tdf_top eco
 
 # Picture of the routed filter for the README, from both final databases
 PICTURE_DIR   ?= build/picture
 PICTURE_SLICE ?= build/flow/tdf_slice/results/asap7/tdf_slice/base/6_final.odb
-PICTURE_TOP   ?= build/flow/tdf_top/results/asap7/tdf_top/base/6_final.odb
+PICTURE_TOP   ?= build/flow/tdf_top/results/asap7/tdf_top/eco/6_final.odb
 
 picture:
 	mkdir -p $(PICTURE_DIR)

@@ -324,6 +324,41 @@ requirements' own: ingress 420 ps, egress 380 ps, fill 470 ps, ``rst_n``
 once more in each slice. Its minimum length of 4 cycles covers the three
 register stages and one edge at which every register sees it.
 
+7.1 ECO on the routed top
+-------------------------
+
+The port budgets count from the register whose clock arrives nearest the
+mean arrival of all registers. At the top alone that mean covers the spine's
+registers; with the four partitions linked in, it also covers their
+registers, which the tree reaches later, so the flat design launches the
+top's inputs later than the top's own sign-off does (run R9: 392.3 ps
+against 368.2 ps at SS). Input paths into spine registers that pass at the
+top by 8 ps then fail flat by 16 ps.
+
+The top's flow therefore ends with an ECO stage on its routed database
+(``flow/tdf_top/eco.tcl``, ``make -f flow/flow.mk LEVEL=tdf_top eco``):
+
+1. A session of each scope, the top alone on the partition's timing view and
+   both levels flat, measures the early and late arrival at the reference
+   register at SS and at FF (``flow/tdf_top/eco_reference.tcl``).
+2. The functional SDC's budgets are shifted to the stricter reference on
+   each side: the later launch for input setup, the earlier launch for input
+   hold, the earlier capture for output setup and the later capture for
+   output hold, less the arrival at the reference register that the ECO's
+   own session, with both corners loaded, chooses.
+3. With the flow's extracted parasitics on every net it keeps, the stage
+   splits each net of 16 loads or more whose extracted slew comes within 10%
+   of the limit into groups of at most 32 loads behind buffers, runs
+   ``repair_design`` 10% below the limits, repairs setup by threshold swaps
+   and sizing with a 10 ps margin, and repairs hold with the flow's 10 ps
+   margin. Cells on clock nets are held throughout.
+4. Cells that were neither added nor resized are locked for legalisation.
+   The nets whose pins changed or moved go through an incremental global
+   route and the detailed router, with the flow's antenna repair, fill and
+   supply connection, into ``6_1_fill.odb`` of the flow variant ``eco``,
+   from which the flow's own final report and GDS steps write the top's
+   final results.
+
 8 Power and test
 ================
 

@@ -45,7 +45,7 @@ ORFS_LATE  = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_CTS)'
 CHECK_ENV = PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(LEVEL) RESULTS=$(RESULTS) OBJECTS=$(OBJECTS)
 RUN_CHECK = cd $(PROJECT_ROOT) && $(CHECK_ENV) $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts grt route final gds views ci check-place \
+.PHONY: synth floorplan place cts grt route final eco gds views ci check-place \
         check-floorplan check-floorplan-selftest report-place placed-odb \
         synth-netlist scan-sim scan-sim-selftest clean-floorplan clean-place \
         clean-cts clean-route clean
@@ -90,7 +90,73 @@ route: grt
 final: route
 	$(ORFS_LATE) finish
 
-gds: final
+gds: $(FINAL_STAGE)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# The top's last violations are repaired on its routed database
+# (flow/tdf_top/eco.tcl) into the flow variant eco, whose 6_final.* are the
+# top's final results. The ECO times the port budgets from the mean clock
+# arrival of the whole filter, which a flat session of both routed levels
+# measures at SS and FF first. The partition ends at the flow's final stage.
+ECO_RESULTS := $(WORK)/results/asap7/$(LEVEL)/eco
+ECO_REPORTS := $(WORK)/reports/asap7/$(LEVEL)/eco
+ECO_LOGS    := $(WORK)/logs/asap7/$(LEVEL)/eco
+ECO_SETUP_MARGIN := 10
+
+ifeq ($(LEVEL),tdf_top)
+FINAL_STAGE   := eco
+FINAL_RESULTS := $(ECO_RESULTS)
+else
+FINAL_STAGE   := final
+FINAL_RESULTS := $(RESULTS)
+endif
+
+SLICE_ROUTED := $(PROJECT_ROOT)/build/flow/tdf_slice/results/asap7/tdf_slice/base
+OWN_LIBERTY  := $(PROJECT_ROOT)/build/own/liberty
+ECO_SCRIPTS  := $(PROJECT_ROOT)/flow/tdf_top/eco.tcl $(PROJECT_ROOT)/flow/tdf_top/global_route.tcl \
+                $(COMMON)/load.tcl $(SDC)
+REFERENCE_SCRIPTS := $(PROJECT_ROOT)/flow/tdf_top/eco_reference.tcl \
+                     $(PROJECT_ROOT)/scripts/signoff/flat_load.tcl $(PROJECT_ROOT)/scripts/signoff/common.tcl
+
+eco: final
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk LEVEL=$(LEVEL) $(ECO_RESULTS)/6_final.odb
+
+$(ECO_REPORTS)/reference.txt: $(RESULTS)/6_final.odb $(SLICE_ROUTED)/6_final.odb $(REFERENCE_SCRIPTS) $(SDC)
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/signoff/signoff.mk liberty
+	for scope in flat top; do \
+	  for corner in SS FF; do \
+	    view=$(VIEWS)/tdf_slice_$$([ $$corner = SS ] && echo slow || echo fast).lib; \
+	    ( cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) SCOPE=$$scope CORNER=$$corner MODE=func \
+	      KIT_LIBERTY=$(FLOW_HOME)/platforms/asap7/lib/NLDM SEQ_LIBERTY=$(OWN_LIBERTY) \
+	      TOP_NETLIST=$(RESULTS)/6_final.v TOP_SPEF=$(RESULTS)/6_final.spef SLICE_VIEW=$$view \
+	      SLICE_NETLIST=$(SLICE_ROUTED)/6_final.v SLICE_SPEF=$(SLICE_ROUTED)/6_final.spef \
+	      sta -no_init -no_splash -exit flow/tdf_top/eco_reference.tcl > $(ECO_LOGS)/reference_$${scope}_$$corner.log 2>&1 ) & \
+	  done; \
+	done; \
+	wait
+	cat $(ECO_LOGS)/reference_*.log | grep "^REFERENCE " > $@.new || true
+	test $$(grep -c "^REFERENCE " $@.new) -eq 4 || { tail -5 $(ECO_LOGS)/reference_*.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_REPORTS)/reference.txt $(RESULTS)/6_final.odb $(ECO_SCRIPTS) $(OBJECTS)/vars.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cd $(PROJECT_ROOT) && $(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_DONT_USE='$(DONT_USE_CTS)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_REFERENCE=$(ECO_REPORTS)/reference.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/tdf_top/eco.tcl \
+	  > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep -E "^ECO |FLW-097" $(ECO_LOGS)/6_0_eco.log
+
+# The flow's own final report and GDS steps, on the ECO database
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	test -s $(ECO_RESULTS)/6_final.gds
 
 clean-floorplan:
 	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
@@ -171,9 +237,9 @@ check-floorplan-selftest: $(OBJECTS)/vars.tcl
 # the length of the partition chain that it passes.
 SLICE_FINAL := $(PROJECT_ROOT)/build/flow/tdf_slice/results/asap7/tdf_slice/base
 ifeq ($(LEVEL),tdf_top)
-SCAN_NETLISTS := $(RESULTS)/6_final.v $(SLICE_FINAL)/6_final.v
+SCAN_NETLISTS := $(FINAL_RESULTS)/6_final.v $(SLICE_FINAL)/6_final.v
 else
-SCAN_NETLISTS := $(RESULTS)/6_final.v
+SCAN_NETLISTS := $(FINAL_RESULTS)/6_final.v
 endif
 
 $(WORK)/scan_chains.txt: $(RESULTS)/scan_chains.txt
@@ -186,20 +252,20 @@ ifeq ($(LEVEL),tdf_top)
 endif
 	test $$(grep -c '^chain ' $@) -eq $(if $(filter tdf_top,$(LEVEL)),20,4)
 
-scan-sim: final $(WORK)/scan_chains.txt
+scan-sim: $(FINAL_STAGE) $(WORK)/scan_chains.txt
 	scripts/scan_shift_sim.sh $(LEVEL) "$(SCAN_NETLISTS)" $(WORK)/scan_chains.txt $(WORK)/scan_sim
 
 # The same simulation on a copy whose chain 1 is cut at its middle flop must
 # fail.
-scan-sim-selftest: final $(WORK)/scan_chains.txt
+scan-sim-selftest: $(FINAL_STAGE) $(WORK)/scan_chains.txt
 	mkdir -p $(WORK)/scan_sim_cut
 	flop=$$(awk '$$1 == "chain" && $$2 == 1 {name = $$(4 + int($$3 / 2)); gsub(/\\/, "", name); print name}' \
 	  $(RESULTS)/scan_chains.txt); \
 	awk -v flop="$$flop" 'index($$0, " " flop " ") || index($$0, "\\" flop " ") {found = 1} \
 	  found && /\.SI\(/ {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); found = 0} {print}' \
-	  $(RESULTS)/6_final.v > $(WORK)/scan_sim_cut/cut.v
-	! cmp -s $(RESULTS)/6_final.v $(WORK)/scan_sim_cut/cut.v
-	! scripts/scan_shift_sim.sh $(LEVEL) "$(WORK)/scan_sim_cut/cut.v $(filter-out $(RESULTS)/6_final.v,$(SCAN_NETLISTS))" \
+	  $(FINAL_RESULTS)/6_final.v > $(WORK)/scan_sim_cut/cut.v
+	! cmp -s $(FINAL_RESULTS)/6_final.v $(WORK)/scan_sim_cut/cut.v
+	! scripts/scan_shift_sim.sh $(LEVEL) "$(WORK)/scan_sim_cut/cut.v $(filter-out $(FINAL_RESULTS)/6_final.v,$(SCAN_NETLISTS))" \
 	  $(WORK)/scan_chains.txt $(WORK)/scan_sim_cut
 	@echo "PASS selftest: the scan shift simulation rejects a cut chain"
 

@@ -13,7 +13,7 @@ THREADS      ?= 4
 
 HANDOFF       ?= $(PROJECT_ROOT)/build/handoff
 SLICE_RESULTS ?= $(PROJECT_ROOT)/build/flow/tdf_slice/results/asap7/tdf_slice/base
-TOP_RESULTS   ?= $(PROJECT_ROOT)/build/flow/tdf_top/results/asap7/tdf_top/base
+TOP_RESULTS   ?= $(PROJECT_ROOT)/build/flow/tdf_top/results/asap7/tdf_top/eco
 
 # The recipes change folder, so folders named on the command line are made
 # absolute.

@@ -27,7 +27,7 @@ OPENROAD    ?= openroad -no_init -no_splash -threads 1 -exit
 STAGE ?= routed
 
 SLICE_RESULTS   := build/flow/tdf_slice/results/asap7/tdf_slice/base
-TOP_RESULTS     := build/flow/tdf_top/results/asap7/tdf_top/base
+TOP_RESULTS     := build/flow/tdf_top/results/asap7/tdf_top/eco
 SLICE_FLOORPLAN ?= $(SLICE_RESULTS)/2_floorplan.odb
 PLACED          := $(OWN)/placed
 
@@ -66,7 +66,7 @@ SEQ_FILES   := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(SEQ_LIBERTY)/a
 # Terminal output: the check's own lines, up to the path reports
 SHOW = grep -vE '^(Warning|\[INFO|\[WARNING)' $(1) | sed -n '/^Startpoint/q;p'
 
-.PHONY: own-checks flat-timing insertion-delay clock-skew tap-spread slvt-share \
+.PHONY: liberty own-checks flat-timing insertion-delay clock-skew tap-spread slvt-share \
         hold-share partition-outline placed-views selftest selftest-flat-timing \
         selftest-insertion-delay selftest-clock-skew selftest-tap-spread \
         selftest-slvt-share selftest-hold-share selftest-partition-outline \
@@ -109,6 +109,8 @@ $(LEVEL_SESSIONS): $(INPUTS)
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
+
+liberty: $(SEQ_FILES)
 
 # The kit's clock gates carry a when condition on CLK to GCLK that OpenSTA
 # takes as false while SE is held high, which leaves every register behind

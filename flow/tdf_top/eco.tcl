@@ -338,6 +338,57 @@ foreach net_name [slew_nets 288] {
 }
 eco_report split
 
+# The global placer pulled some input port buffers towards their loads, so
+# that the port's own weak driver charges the long wire (run R10:
+# fill_req_ready's buffer 72 um from its pin, 46 ps on the port net, and the
+# last flat setup miss on its cone). An input whose worst setup slack is
+# under the ECO's margin and whose only load is a buffer more than 10 um
+# from its pin has that buffer moved to the pin, for legalisation below.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set port [get_ports -quiet [exact [$bterm getName]]]
+  if {$port eq ""} {
+    set port [get_ports -quiet [$bterm getName]]
+  }
+  if {$port eq ""} {
+    utl::warn FLW 988 "Port [$bterm getName] not found by the timer; its buffer stays."
+    continue
+  }
+  set slack [expr {min([get_property $port slack_max_rise], [get_property $port slack_max_fall])}]
+  if {![string is double -strict $slack] || $slack >= $::env(ECO_SETUP_MARGIN)} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance <= 10} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, $pin_x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $pin_y))}]
+  $inst setLocation $x $y
+  utl::info FLW 987 [format "Port %s (slack %.1f ps): buffer %s moved %.1f um to its pin." \
+    [$bterm getName] $slack [$inst getName] $distance]
+  incr moved
+}
+eco_report ports
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 eco_report design
 
@@ -476,8 +527,8 @@ source $::env(PROJECT_ROOT)/flow/tdf_top/global_route.tcl
 lassign [place_and_route $block $before round1] new changed removed touched
 
 # Global-route estimates for the nets that the ECO made, and the extracted
-# parasitics again for the rest. Hold or setup left under zero is repaired
-# once more, on the same rules.
+# parasitics again for the rest. Hold left under zero or setup left under
+# the margin is repaired once more, on the same rules.
 estimate_parasitics -global_routing
 read_parasitics
 eco_report round1
@@ -485,9 +536,9 @@ set scene_fast [sta::find_scene fast]
 set scene_slow [sta::find_scene slow]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_scene $scene_fast min]]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $scene_slow max]]
-if {$hold_wns < 0 || $setup_wns < 0} {
+if {$hold_wns < 0 || $setup_wns < $::env(ECO_SETUP_MARGIN)} {
   set before [cell_snapshot $block]
-  if {$setup_wns < 0} {
+  if {$setup_wns < $::env(ECO_SETUP_MARGIN)} {
     foreach inst $clock_cells {
       $inst setDoNotTouch 1
     }

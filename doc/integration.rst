@@ -18,27 +18,18 @@ The top level needs the partition as a hard block with its own abstract,
 timing views and budgets, and this document gives them as well.
 
 Both levels are placed and routed on the revised floorplan, as partition run
-R6 (commit ``51ae0ae``, 123.984 x 84.78 um) and top run R8 (commit
-``441830e``, 269.568 x 236.79 um). Every measured figure comes from these two
-runs, and each section ends with a table of its figures and the run that gave
-each. A figure marked "not measured" has no measurement in either run.
+R6 (commit ``51ae0ae``, 123.984 x 84.78 um) and top run R9 (commit
+``a1f8159``, 269.568 x 236.79 um), and the top's ECO stage on R9 gives its
+final database, run R11 (commit ``a5f00dc``). The ECO keeps the outline,
+ports, pins, pin order and clock tree of R9, as its frozen check shows, and
+R9 keeps those of R8, from whose clock tree database it was routed, so the
+geometric figures of run R8 below hold for R11. Each section ends with a
+table of its figures and the run that gave each. A figure marked "not
+measured" has no measurement in these runs.
 
-Partition run R6 passes sign-off. Top run R8 does not, and the following items
-are open:
-
-* The slew check fails at TT and FF on one net of 115 loads in the egress
-  unit (section 4). With the repair at global route aiming 15% below the
-  limit (commit ``a1f8159``), top run R9 cleared TT and left 14 pins at FF,
-  worst 0.326 ns against 0.32 ns.
-* Flat timing of both levels misses setup at SS by 21.9 ps on
-  ``egress_ready`` (section 4), and by 16.0 ps in run R9.
-* The block's IR drop was not measured in run R8, because its sign-off
-  stopped on the power sources of the first die. Run R9 gives 1.41% (section
-  8).
-* The levels check failed because the partition's own sign-off of run R6
-  still failed at that time on a stale pending row of its routing check. The
-  row has since been removed, and run R6 passes. The record check failed
-  because the recorded power and wire length were those of the first die.
+Partition run R6 and top run R11 both pass sign-off, and every own check
+passes on the pair. Nothing is open. No clean run of ``make signoff`` has
+yet rebuilt R11 from the commit that made it.
 
 2 Outline and orientation
 =========================
@@ -338,40 +329,32 @@ The measured figures are given below.
 ==================================  =======================  ===========================
 Figure                              Value                    Source
 ==================================  =======================  ===========================
-Setup slack, block alone, SS        +4.6 ps on               ``signoff``, run R8
-                                    ``egress_ready``
-Hold slack, block alone, FF         +6.0 ps                  ``signoff``, run R8
+Setup slack, block alone, SS        +26.4 ps                 ``signoff``, run R11
+Hold slack, block alone, FF         +9.9 ps                  ``signoff``, run R11
 Setup slack, partition alone, SS    +3.1 ps                  ``signoff``, run R6
 Hold slack, partition alone, FF     +4.7 ps                  ``signoff``, run R6
-Setup slack, both levels flat, SS   -21.9 ps on              own check, runs R6 and R8
-                                    ``egress_ready``, TNS
-                                    -781.9 ps, 93 endpoints
-Hold slack, both levels flat, SS    +14.5 ps                 own check, runs R6 and R8
-Hold slack, both levels flat, FF    +4.7 ps                  own check, runs R6 and R8
-Slew, worst pin, block, SS          0.315 ns, 0 pins over    ``signoff``, run R8
-Slew, worst pin, block, TT          0.325 ns, 13 pins over   ``signoff``, run R8, fails
-                                    0.32 ns
-Slew, worst pin, block, FF          0.348 ns, 38 pins over   ``signoff``, run R8, fails
-                                    0.32 ns
+Setup slack, both levels flat, SS   +3.1 ps, inside a        own check, runs R6 and R11
+                                    partition
+Setup slack, both levels flat, FF   +197.4 ps                own check, runs R6 and R11
+Hold slack, both levels flat, SS    +14.7 ps                 own check, runs R6 and R11
+Hold slack, both levels flat, FF    +4.7 ps                  own check, runs R6 and R11
+Slew, worst pin, block, SS          0.2825 ns, 0 pins over   ``signoff``, run R11
+Slew, worst pin, block, TT          0.2414 ns, 0 pins over   ``signoff``, run R11
+Slew, worst pin, block, FF          0.2487 ns, 0 pins over   ``signoff``, run R11
 Slew, worst pin, partition          0.282 ns at SS, 0 pins   ``signoff``, run R6
                                     over
 Slack of each port group            not measured             \-
 ==================================  =======================  ===========================
 
-Flat setup at SS in the functional mode is open. The 93 failing endpoints are
-egress skid registers, reached from ``egress_ready`` through one net of 115
-loads in the fill unit, driven by a ``BUFx24``. The net and the gate behind it
-take 152 ps, and the capturing registers are clocked at 318 ps against the
-394 ps from which the flat check counts the port's budget. That reference is
-the mean clock arrival of all registers, four fifths of which lie in the
-partitions, while the spine's registers arrive about 40 ps earlier after
-routing than on the estimate that the clock scripts balance. The 5% derate on
-both clocks adds about 35 ps.
-
-The same net fails the slew check of run R8 at TT and FF, though it was under
-the limit on its global routes. The repair at global route now aims 15% below
-the limit (commit ``a1f8159``), and top run R9 checks the slew. Block and
-partition each meet their own budgets alone.
+The block's input budgets count from the register whose clock arrives
+nearest the mean of all registers. With the four partitions linked in, that
+mean lies later than at the block alone (392.3 ps against 368.2 ps late at
+SS in run R9), so flat timing launches the block's inputs about 24 ps later
+than the block's own sign-off does. The block's ECO stage times its input
+paths against the later reference, which took flat setup at SS from
+-16.0 ps (run R9) to +3.1 ps. A die that times a filter port against its own
+clock arrival at the block's ``clk`` pin should use the block's port-register
+latency of section 5 for the block side.
 
 5 Clock
 =======
@@ -413,30 +396,30 @@ difference.
 5.3 Figures
 -----------
 
-The clock figures of runs R6 and R8 are given below. The own checks
+The clock figures of runs R6 and R11 are given below. The own checks
 read the arrivals late, with the 5% OCV derate of the SDC. The ``signoff``
 figures are the mean of early and late arrival.
 
 =============================================  ====================  ============================
 Figure                                         Value                 Source
 =============================================  ====================  ============================
-Tap arrival behind partition ``clk``, SS       171.6 to 172.7 ps     own check, runs R6 and R8
-Tap arrival, FF                                100.0 to 100.9 ps     own check, runs R6 and R8
+Tap arrival behind partition ``clk``, SS       171.6 to 172.7 ps     own check, runs R6 and R11
+Tap arrival, FF                                100.0 to 100.9 ps     own check, runs R6 and R11
 Tap arrival, TT                                not measured          \-
-Tap spread, SS and FF                          1.1 ps, 0.9 ps        own check, runs R6 and R8
-Insertion delay, latest flip-flop, SS          421.7 ps              own check, runs R6 and R8
-Latest flip-flop, FF                           249.0 ps              own check, runs R6 and R8
-Earliest flip-flop, SS and FF                  335.8 ps, 199.9 ps    own check, runs R6 and R8
-Skew over both levels, SS and FF               85.9 ps, 49.1 ps      own check, runs R6 and R8
-Block port registers, mean latency, SS         342.1 ps              ``signoff``, run R8
-Block port registers, mean latency, TT         252.8 ps              ``signoff``, run R8
-Block port registers, mean latency, FF         203.3 ps              ``signoff``, run R8
-Block port registers, skew, SS, TT, FF         34.1, 21.9, 16.6 ps   ``signoff``, run R8
+Tap spread, SS and FF                          1.0 ps, 0.9 ps        own check, runs R6 and R11
+Insertion delay, latest flip-flop, SS          421.7 ps              own check, runs R6 and R11
+Latest flip-flop, FF                           249.0 ps              own check, runs R6 and R11
+Earliest flip-flop, SS and FF                  337.0 ps, 199.7 ps    own check, runs R6 and R11
+Skew over both levels, SS and FF               84.6 ps, 49.4 ps      own check, runs R6 and R11
+Block port registers, mean latency, SS         342.6 ps              ``signoff``, run R11
+Block port registers, mean latency, TT         253.3 ps              ``signoff``, run R11
+Block port registers, mean latency, FF         203.7 ps              ``signoff``, run R11
+Block port registers, skew, SS, TT, FF         33.7, 21.9, 19.1 ps   ``signoff``, run R11
 Partition port registers, latency, SS          217.1 ps              ``signoff``, run R6
 Partition port registers, latency, TT          159.7 ps              ``signoff``, run R6
 Partition port registers, latency, FF          128.2 ps              ``signoff``, run R6
 Partition port registers, skew, SS, TT, FF     29.1, 23.2, 20.1 ps   ``signoff``, run R6
-Clock slew, worst register pin, TT, block      43.1 ps (limit 60)    ``signoff``, run R8
+Clock slew, worst register pin, TT, block      42.5 ps (limit 60)    ``signoff``, run R11
 Clock slew, worst register pin, TT, partition  33.4 ps (limit 60)    ``signoff``, run R6
 =============================================  ====================  ============================
 
@@ -464,8 +447,8 @@ Figure                                         Value                 Source
 =============================================  ====================  ============================
 Reset of 4 cycles in mid-traffic, and of 4 to   pass                  testbench run ``reset`` on
 6 cycles at each cycle of a transfer                                 RTL and final netlists, runs
-                                                                     R6 and R8
-``rst_n`` budget met, block and partition      yes                   ``signoff``, runs R6 and R8
+                                                                     R6 and R11
+``rst_n`` budget met, block and partition      yes                   ``signoff``, runs R6 and R11
 =============================================  ====================  ============================
 
 7 Scan
@@ -485,7 +468,7 @@ results folder, one line per chain with its length and its flip-flops from
 ``scan_in`` to ``scan_out``. The top flow writes the list of all 20 chains
 into its work folder, with the partition's four chains once for each copy.
 
-The chains of runs R6 and R8 are listed below.
+The chains of runs R6 and R11 are listed below.
 
 =========  ============  ==========  ==========  ==========================
 Chains     Level         In edge     Out edge    Lengths
@@ -502,12 +485,12 @@ The figures are given below.
 =============================================  ====================  ============================
 Figure                                         Value                 Source
 =============================================  ====================  ============================
-Scan flip-flops, block                         20,317                chain lists, runs R6 and R8
-Inverting chains (odd length)                  3, 4, 8, 12, 16       chain lists, runs R6 and R8
+Scan flip-flops, block                         20,317                chain lists, runs R6 and R11
+Inverting chains (odd length)                  3, 4, 8, 12, 16       chain lists, runs R6 and R11
 Shift simulation, 20 chains                    not measured          not run on runs R6 and R8
-Setup slack in shift, SS, block                +5,645 ps             ``signoff``, run R8
+Setup slack in shift, SS, block                +5,645 ps             ``signoff``, run R11
 Setup slack in shift, SS, partition            +5,731 ps             ``signoff``, run R6
-Hold slack in shift, FF, block                 +6.0 ps               ``signoff``, run R8
+Hold slack in shift, FF, block                 +9.9 ps               ``signoff``, run R11
 Hold slack in shift, FF, partition             +4.7 ps               ``signoff``, run R6
 Test patterns and fault coverage               not measured          \-
 =============================================  ====================  ============================
@@ -563,12 +546,12 @@ Bumps under the block                          30 ``VDD``, 30        power sourc
                                                ``VSS``               the flow, run R8
 Feed points                                    180 ``VDD``, 180      power sources written by
                                                ``VSS``               the flow, run R8
-IR drop, block, ``VDD`` and ``VSS``            1.30%, 1.41%          ``signoff``, run R9
+IR drop, block, ``VDD`` and ``VSS``            1.30%, 1.41%          ``signoff``, run R11
                                                (9.12, 9.84 mV, at
                                                the tracker SRAMs)
 IR drop, partition, ``VDD`` and ``VSS``        0.60%, 0.61%          ``signoff``, run R6
                                                (4.19, 4.27 mV)
-IR drop, both levels added, worst rail         2.02% at most, as     runs R6 and R9
+IR drop, both levels added, worst rail         2.02% at most, as     runs R6 and R11
                                                the sum of the two
                                                worst drops
 Power, spine, bench workload, TT               38.7 mW               ``signoff``, run R8
@@ -579,7 +562,8 @@ Power, whole block                             143.5 mW              sum of the 
 
 The block's sign-off in run R8 read the power sources of the first die and
 stopped. Top run R9 (commit ``a1f8159``) takes the sources that the flow
-wrote for the revised block, and gives the block's drop above. The partition's worst
+wrote for the revised block, and R11 gives the same drop after the ECO.
+The whole block's power in R11's sign-off is 143.5 mW, as in the sum. The partition's worst
 drop lies at data bank 0 (``u_lookup.u_data_bank0``) on both rails. The
 spine's figure counts each partition at 0 mW, which is all that the
 partition's timing view states, so the whole block is given as the sum of the

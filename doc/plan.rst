@@ -348,16 +348,23 @@ The top's flow therefore ends with an ECO stage on its routed database
    own session, with both corners loaded, chooses.
 3. With the flow's extracted parasitics on every net it keeps, the stage
    splits each net of 16 loads or more whose extracted slew comes within 10%
-   of the limit into groups of at most 32 loads behind buffers, runs
-   ``repair_design`` 10% below the limits, repairs setup by threshold swaps
-   and sizing with a 10 ps margin, and repairs hold with the flow's 10 ps
-   margin. Cells on clock nets are held throughout.
+   of the limit into groups of at most 32 loads behind buffers, moves the
+   buffer of an input port whose slack is under the margin to its pin when
+   it stands more than 10 um away, runs ``repair_design`` 10% below the
+   limits, repairs setup by threshold swaps and sizing with a 10 ps margin,
+   and repairs hold with the flow's 10 ps margin. Cells on clock nets are
+   held throughout.
 4. Cells that were neither added nor resized are locked for legalisation.
-   The nets whose pins changed or moved go through an incremental global
-   route and the detailed router, with the flow's antenna repair, fill and
-   supply connection, into ``6_1_fill.odb`` of the flow variant ``eco``,
-   from which the flow's own final report and GDS steps write the top's
-   final results.
+   The nets whose pins changed or moved lose their wires, the design is
+   routed globally, and a second round of repair follows on incremental
+   global routes while setup stays under the margin. The detailed router,
+   the flow's antenna repair, fill and supply connection then give
+   ``6_1_fill.odb`` of the flow variant ``eco``, from which the flow's own
+   final report and GDS steps write the top's final results.
+
+The sign-off configuration of the top holds a ``[frozen]`` table against the
+flow's routed database, so that the ECO is seen to keep the ports, logic,
+clock tree, pins and outline.
 
 8 Power and test
 ================

@@ -38,6 +38,8 @@ R7          ``r7_top_route.rst``           top on the revised floorplan, stopped
 R8          ``r8_top_route.rst``           top on the corrected partition abstract
 R9          ``r9_top_route.rst``           top with a slew margin at global route
 C1          ``c1_clean_signoff.rst``       ``make signoff`` from a clean clone at ``441830e``
+R10, R11    ``r10_top_eco.rst``            ECO stage on the routed top, signed off
+C3          ``r10_top_eco.rst``            clean clone at ``42103ed``, stopped in its ECO stage
 \-          ``tap_spread_hold_share.rst``  tap spread and hold-buffer share of the last runs
 ==========  =============================  =========================================================
 

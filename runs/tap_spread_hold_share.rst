@@ -6,7 +6,8 @@ Tap Spread and Hold-Buffer Share
 ===========
 
 The figures below were measured on the final databases of partition run R6
-(commit ``51ae0ae``) and top run R9 (commit ``a1f8159``), the last routed pair.
+(commit ``51ae0ae``) and top run R11 (the ECO stage of commit ``a5f00dc`` on
+top run R9), the last routed pair.
 The flat sessions read the netlists and SPEF that ``signoff`` wrote for both
 runs. The kit's extraction rules have a single corner, so one SPEF serves SS
 and FF.
@@ -73,11 +74,14 @@ The shares are listed below.
 Level       Hold cells  Area (um2)  Standard cells (um2)  Share
 ==========  ==========  ==========  ====================  ==========
 tdf_slice   2,181       222.6       3,362.3               6.62%
-tdf_top     2,057       209.9       3,304.3               6.35%
+tdf_top     2,102       214.5       3,310.6               6.48%
 ==========  ==========  ==========  ====================  ==========
 
 Both lie under the limit of 10%. The share of the four partitions and the
-spine together is 10,781 cells, or 1,100.3 um2 of 16,753.5 um2 (6.57%).
+spine together is 10,826 cells, or 1,104.9 um2 of 16,759.8 um2 (6.59%). The
+ECO left the clock tree as it was (its frozen check), so the tap arrivals
+equal those of run R9, and its 45 hold buffers raised the top's share from
+6.35%.
 
 4 Commands
 ==========
@@ -87,7 +91,7 @@ Both checks ran from the project root as part of the own checks, after
 
 .. code-block:: text
 
-   make -f scripts/signoff/signoff.mk own-checks JOBS=6
+   make -f scripts/signoff/signoff.mk own-checks
 
 The FF session was seen to fail once, on a copy of the run R5 netlist in
 which the ``clk`` pin of ``u_slice2`` was left open:

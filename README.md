@@ -12,17 +12,18 @@ The whole design has 16 SRAMs.
 
 ![Routed filter](runs/tdf_filter.png)
 
-The picture shows the routed filter (partition run `R6`, top run `R9`): the
+The picture shows the routed filter (partition run `R6`, top run `R11`): the
 die outline, the four partitions with their tag arrays and data banks (dark
 green) and cells (blue), the lower pair mirrored, the spine with its context
 and tracker SRAMs and cells (ochre), and the H-tree trunk and legs (red).
 
 ## Targets and results
 
-The partition is run `R6` (commit `51ae0ae`) and the top run `R9` (commit
-`a1f8159`, restarted at global route from run `R8`, commit `441830e`). Each
-was judged by `signoff run signoff/NAME.toml`, and both together by the own
-checks; records `r6_slice_route.rst` and `r9_top_route.rst` in
+The partition is run `R6` (commit `51ae0ae`). The top is run `R11`: the ECO
+stage of commit `a5f00dc` on the routed database of top run `R9` (commit
+`a1f8159`), which clean run `C3` rebuilt bit for bit. Each level was judged by
+`signoff run signoff/NAME.toml`, and both together by the own checks;
+records `r6_slice_route.rst`, `r9_top_route.rst` and `r10_top_eco.rst` in
 [runs/](runs/runs.rst), one row a run in [runs/runs.csv](runs/runs.csv).
 Figures marked as estimates rest on the SRAMs' typical-only models.
 
@@ -33,21 +34,21 @@ Figures marked as estimates rest on the SRAMs' typical-only models.
 | Hit latency without contention | at most 14 cycles | 13 | bench `workload` |
 | Line and branch coverage | 90% | 100% / 100%, both levels | `signoff` coverage |
 | Setup at SS / hold at FF, partition, routed | no violation | +3.1 / +4.7 ps | `signoff`, run `R6` |
-| Setup at SS / hold at FF, top, routed | no violation | +8.2 / +3.0 ps | `signoff`, run `R9` |
-| Flat timing across both levels, SS / FF | no violation | setup -16.0 ps (71 input-port endpoints) / hold +4.7 ps | own check, runs `R6` and `R9`, pending |
-| Slew, top | at most 0.32 ns | 0.326 ns at FF on 14 pins of one net; SS and TT pass | `signoff`, run `R9`, pending |
-| Clock slew | at most 60 ps | 33.4 ps partition, 42.5 ps top | `signoff`, runs `R6` and `R9` |
-| Static IR drop, partition / top | 1.0% / 2.0% (3% in all) | 0.61% / 1.41% (estimates) | `signoff`, runs `R6` and `R9` |
+| Setup at SS / hold at FF, top, routed | no violation | +26.4 / +9.9 ps | `signoff`, run `R11` |
+| Flat timing across both levels, SS / FF | no violation | setup +3.1 / +197.4 ps, hold +14.7 / +4.7 ps | own check, runs `R6` and `R11` |
+| Slew, top | at most 0.32 ns | 0.2825 ns at SS, 0.2487 ns at FF | `signoff`, run `R11` |
+| Clock slew | at most 60 ps | 33.4 ps partition, 42.5 ps top | `signoff`, runs `R6` and `R11` |
+| Static IR drop, partition / top | 1.0% / 2.0% (3% in all) | 0.61% / 1.41% (estimates) | `signoff`, runs `R6` and `R11` |
 | Insertion delay | at most 600 ps | 421.7 ps | own check |
-| Skew across the domain | at most 100 ps | 85.0 ps at SS, 49.4 ps at FF | own check |
+| Skew across the domain | at most 100 ps | 84.6 ps at SS, 49.4 ps at FF | own check |
 | H-tree tap spread at SS | at most 15 ps | 1.0 ps (0.9 ps at FF) | own check, [record](runs/tap_spread_hold_share.rst) |
-| Hold buffers, share of cell area, partition / top | under 10% | 6.62% / 6.35% | own check |
-| SLVT cells, partition / top | at most 35% | 16.2% / 10.0% | own check |
-| Routing and DRC, partition / top | no marker | 0 / 0 router markers, 0 / 0 DRC | `signoff`, runs `R6` and `R9` |
+| Hold buffers, share of cell area, partition / top | under 10% | 6.62% / 6.48% | own check |
+| SLVT cells, partition / top | at most 35% | 16.2% / 10.2% | own check |
+| Routing and DRC, partition / top | no marker | 0 / 0 router markers, 0 / 0 DRC | `signoff`, runs `R6` and `R11` |
 | Partition outline | about 3:2, 52% start | 123.984 x 84.78 um, aspect 1.46, 52.0% | own check, run `R6` |
-| Die | at most 64,500 um2 | 269.568 x 236.79 um, 63,831 um2 | `signoff` goal, run `R9` |
+| Die | at most 64,500 um2 | 269.568 x 236.79 um, 63,831 um2 | `signoff` goal, run `R11` |
 | Channel between partitions | at most 12 um | 10.80 um | own check |
-| Scan shift, 20 chains | every bit | pass, 2,098 cycles | own simulation, runs `R6` and `R9` |
+| Scan shift, 20 chains | every bit | pass, 2,098 cycles | own simulation, runs `R6` and `R11` |
 
 The measured size of the design is given below, against the specification's
 estimate, with `MISS_ENTRIES` at its maximum of 24.
@@ -56,8 +57,8 @@ estimate, with `MISS_ENTRIES` at its maximum of 24.
 |---|---|---|---|
 | `tdf_slice`, one copy | 20,221 | 3 | run `R6` |
 | `tdf_slice`, four copies | 80,884 | 12 | run `R6` |
-| `tdf_top` | 20,905 | 4 | run `R9` |
-| Whole filter | 101,789 | 16 | about 112,000 cells and 16 SRAMs estimated |
+| `tdf_top` | 20,954 | 4 | run `R11` |
+| Whole filter | 101,838 | 16 | about 112,000 cells and 16 SRAMs estimated |
 
 ## Status
 
@@ -65,30 +66,30 @@ Closed: the specification and plan, the protocol models, the RTL of both
 levels at full size, the reference model and self-checking testbench, the
 constraints by mode, scan with all 20 chains shifting in the routed
 netlists, the revised floorplan (Implementation Plan, section 5, review
-findings R18 to R23), and both levels routed to GDS with no router marker and
-no DRC error. The partition signs off: `signoff run signoff/tdf_slice.toml`
-on run `R6` ends SIGNOFF PASS. The RTL is frozen at commit `41aaa70`.
+findings R18 to R23), both levels routed to GDS with no router marker and no
+DRC error, and the ECO stage on the routed top (Implementation Plan, section
+7.1). `signoff run` ends SIGNOFF PASS on both levels: `tdf_slice` on run
+`R6` (29 passed) and `tdf_top` on run `R11` (31 passed, with its `[frozen]`
+table against the routed database of `R9`). Every own check passes on runs
+`R6` and `R11`, and `signoff/pending` is empty. The RTL is frozen at commit
+`41aaa70`.
 
-Open, each a row of `signoff/pending`: flat setup at SS in the functional
-mode (-16.0 ps on `fill_req_ready` and `egress_ready` paths into spine
-registers that the clock reaches about 70 ps before the budget's reference),
-and the top's slew at FF on one 115-load net (0.326 ns against 0.32 ns). The
-top's sign-off of run `R9` ends SIGNOFF OPEN (29 checks passed, electrical
-open), and the design is not signed off.
-Both are to be fixed by a scripted ECO stage on the routed top, which does
-not exist yet.
+The ECO closed the last two misses of run `R9`. Flat setup at SS had failed
+by 16.0 ps because the port budgets count from the mean clock arrival of all
+registers, and with the partitions linked in that mean lies 24 ps later than
+at the top alone. The ECO times the top against the stricter reference,
+moves an input buffer that the placer had pulled 72 um from its pin, and
+swaps and sizes cells on the paths. The slew at FF had failed on one 115-load
+net, which the ECO splits behind four buffers.
 
-`make signoff` was run from a clean clone with an empty `build/` at commit
-`441830e` (run `C1`, record `c1_clean_signoff.rst`). Its final netlists of
-both levels are identical, bit for bit, to those of runs `R6` and `R8`, so the
-flow repeats exactly at its fixed thread count, and its partition sign-off
-ends SIGNOFF PASS. Run `R9` came later, from the clock tree database of `R8`
-with the global-route step of commit `a1f8159`, and no clean run has
-reproduced it yet. Release 1.0 has not been made. `signoff run --release` on
-the same databases ends SIGNOFF PASS for `tdf_slice` (run `R6`) and SIGNOFF
-FAIL for `tdf_top` (run `R9`, electrical; the release bars admit no open
-row). `make handoff` wrote and read back every view of both levels from runs
-`R6` and `R9` in 12 minutes.
+Clean runs: `make signoff` on a clean clone at commit `441830e` (run `C1`)
+repeated runs `R6` and `R8` bit for bit. A clean clone at commit `42103ed`
+(run `C3`) rebuilt runs `R6` and `R9` bit for bit, in 53 and 41 minutes, and
+was stopped in its ECO stage when commit `a5f00dc` replaced that stage.
+Run `C4`, `make signoff` on a clean clone of commit `a5f00dc`, is the run that
+release 1.0 waits for; until it ends, the design is signed off per level on
+runs `R6` and `R11` but not yet from one clean run, and release 1.0 has not
+been made. `make handoff` was last run on runs `R6` and `R9`.
 
 ## Use
 
@@ -103,7 +104,8 @@ needed for the protocol models only.
 | `make model` | builds and runs both Murphi models (outside CI) |
 | `make place` | the partition flow through placement |
 | `make -f flow/flow.mk LEVEL=tdf_top place` | the top flow through placement |
-| `make gds` | both levels to GDS, with the partition's abstract and timing views |
+| `make -f flow/flow.mk LEVEL=tdf_top eco` | the top flow to GDS with its ECO stage on the routed database |
+| `make gds` | both levels to GDS, with the partition's abstract and timing views, and the top's ECO stage |
 | `make signoff` | both levels rebuilt to GDS, the scan shift simulations, `signoff run` on each level and the own sign-off scripts |
 | `make -f scripts/signoff/signoff.mk own-checks` | the project's own sign-off scripts |
 | `make handoff` | after `make signoff`, the hand-off views of both levels into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |

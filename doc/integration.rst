@@ -487,7 +487,7 @@ Figure                                         Value                 Source
 =============================================  ====================  ============================
 Scan flip-flops, block                         20,317                chain lists, runs R6 and R11
 Inverting chains (odd length)                  3, 4, 8, 12, 16       chain lists, runs R6 and R11
-Shift simulation, 20 chains                    not measured          not run on runs R6 and R8
+Shift simulation, 20 chains                    pass, 2,098 cycles    own simulation, runs R6 and R11
 Setup slack in shift, SS, block                +5,645 ps             ``signoff``, run R11
 Setup slack in shift, SS, partition            +5,731 ps             ``signoff``, run R6
 Hold slack in shift, FF, block                 +9.9 ps               ``signoff``, run R11
@@ -690,8 +690,8 @@ is part of the repository, not of the hand-off folder. The kit's extraction
 rules have a single corner, so the SPEF files of one level are the same
 extraction.
 
-``make handoff`` was run on partition run R6 and top run R9. It wrote every
-file above for both levels in 12 minutes, and read each one back: the LEF
+``make handoff`` was run on partition run R6 and top run R11. It wrote every
+file above for both levels in 7 minutes, and read each one back: the LEF
 into OpenROAD with its pins against the netlist's ports, each Liberty with
 its pins against the ports, each SPEF for every driven net, and each SDC into
 OpenSTA with the final netlist, without a warning.

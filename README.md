@@ -89,7 +89,9 @@ was stopped in its ECO stage when commit `a5f00dc` replaced that stage.
 Run `C4`, `make signoff` on a clean clone of commit `a5f00dc`, is the run that
 release 1.0 waits for; until it ends, the design is signed off per level on
 runs `R6` and `R11` but not yet from one clean run, and release 1.0 has not
-been made. `make handoff` was last run on runs `R6` and `R9`.
+been made. `make handoff` wrote and read back every view of both levels from runs `R6`
+and `R11` in 7 minutes. The CI test, `.ci/run` on a clean clone of commit
+`e668a68` with an empty home folder, passed in 15 minutes.
 
 ## Use
 

@@ -235,34 +235,29 @@ Check                  Failure line
 7 Results
 =========
 
-No routed database exists yet. The checks ran on the placed stage, with both
-levels placed by the flow, scan stitched in the slice and no clock tree at
-either level. The results are listed below.
+The checks ran on the final databases of partition run R6 and top run R11,
+with the netlists and SPEF that ``signoff`` wrote for both, by
+``make -f scripts/signoff/signoff.mk own-checks``. The results are listed
+below.
 
 ==========================  =======  ==============================================================
 Session                     Verdict  Result
 ==========================  =======  ==============================================================
-flat_timing SS func         FAIL     setup +20.7 ps, hold +5.9 ps, ideal clocks
-flat_timing SS shift        FAIL     setup +5,606.6 ps, hold +5.9 ps, ideal clocks
-flat_timing FF func         FAIL     setup +209.0 ps, hold -5.2 ps (TNS -1,678.9 ps), ideal clocks
-flat_timing FF shift        FAIL     setup +5,738.0 ps, hold -5.2 ps (TNS -1,678.9 ps), ideal clocks
-insertion_delay SS func     FAIL     not judged, no clock tree
-clock_skew SS and FF func   FAIL     not judged, no clock tree
-tap_spread SS func          FAIL     not judged, no H-tree
-slvt_share                  PASS     ``tdf_slice`` 18.0%, ``tdf_top`` 11.2%
-hold_share                  PASS     0.00% at both levels, no hold repair yet
-partition_outline           FAIL     utilization 54.9%, aspect 1.276, channels 10.80 um
+flat_timing SS func         PASS     setup +3.1 ps, hold +14.7 ps
+flat_timing SS shift        PASS     setup +5,604.5 ps, hold +14.7 ps
+flat_timing FF func         PASS     setup +197.4 ps, hold +4.7 ps
+flat_timing FF shift        PASS     setup +5,770.1 ps, hold +4.7 ps
+insertion_delay SS func     PASS     421.7 ps, limit 600 ps
+clock_skew SS func          PASS     84.6 ps, limit 100 ps
+clock_skew FF func          PASS     49.4 ps, judged at SS only
+tap_spread SS func          PASS     1.0 ps, limit 15 ps
+tap_spread FF func          PASS     0.9 ps, judged at SS only
+slvt_share                  PASS     ``tdf_slice`` 16.2%, ``tdf_top`` 10.2%
+hold_share                  PASS     ``tdf_slice`` 6.62%, ``tdf_top`` 6.48%
+partition_outline           PASS     utilization 54.8%, aspect 1.462, channels 10.80 um
 ==========================  =======  ==============================================================
 
-Every flat session failed first because the clock port drives 5,014 register
-clock pins without a tree. The ideal-clock hold miss at FF ends at
-``u_fill.east_data[231]``, a fill response register at the east end of the
-spine. The outline misses 3:2 because the tag array holds the height at
-90.72 um while the width follows from 52% utilization, as the TDISP Security
-Filter Implementation Plan derives in section 5.1. These misses stand in
-``signoff/pending`` under the names of the checks.
-
-The routed stage has not run. Its netlist and parasitics paths follow the
-command's documented output folder and have not been seen yet, and the flat
-checks have run on a built tree only in the self-tests, on the tree builder's
-default tree with placement estimates.
+The worst flat setup endpoint lies inside a partition
+(``u_slice0/u_miss_tracker.ready_request[61]``), at the partition's own
+slack. Before the top's ECO stage, flat setup at SS failed by 16.0 ps on the
+top's input paths (run R9), as the run record of R10 and R11 describes.

@@ -28,8 +28,10 @@ table of its figures and the run that gave each. A figure marked "not
 measured" has no measurement in these runs.
 
 Partition run R6 and top run R11 both pass sign-off, and every own check
-passes on the pair. Nothing is open. No clean run of ``make signoff`` has
-yet rebuilt R11 from the commit that made it.
+passes on the pair. Nothing is open. Release 1.0 is commit ``a5f00dc``:
+``make signoff`` on a clean clone of it (run C4) rebuilt both levels with
+final netlists identical to those of R6 and R11, and ended with SIGNOFF PASS
+at both levels and every own check passing.
 
 2 Outline and orientation
 =========================

@@ -19,13 +19,16 @@ and tracker SRAMs and cells (ochre), and the H-tree trunk and legs (red).
 
 ## Targets and results
 
-The partition is run `R6` (commit `51ae0ae`). The top is run `R11`: the ECO
-stage of commit `a5f00dc` on the routed database of top run `R9` (commit
-`a1f8159`), which clean run `C3` rebuilt bit for bit. Each level was judged by
-`signoff run signoff/NAME.toml`, and both together by the own checks;
-records `r6_slice_route.rst`, `r9_top_route.rst` and `r10_top_eco.rst` in
-[runs/](runs/runs.rst), one row a run in [runs/runs.csv](runs/runs.csv).
-Figures marked as estimates rest on the SRAMs' typical-only models.
+Release 1.0 is commit `a5f00dc`. `make signoff` on a clean clone of that
+commit (run `C4`, record `c4_clean_signoff.rst`) rebuilt both levels, the
+top's ECO stage included, and gave SIGNOFF PASS on `tdf_slice` and `tdf_top`
+with every own check passing; its final netlists are identical, byte for
+byte, to those of partition run `R6` (commit `51ae0ae`) and top run `R11`
+(the ECO stage of `a5f00dc` on top run `R9`), so every figure below is that
+of `C4`. Records `r6_slice_route.rst`, `r9_top_route.rst`, `r10_top_eco.rst`
+and `c4_clean_signoff.rst` are in [runs/](runs/runs.rst), one row a run in
+[runs/runs.csv](runs/runs.csv). Figures marked as estimates rest on the
+SRAMs' typical-only models.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -82,14 +85,19 @@ moves an input buffer that the placer had pulled 72 um from its pin, and
 swaps and sizes cells on the paths. The slew at FF had failed on one 115-load
 net, which the ECO splits behind four buffers.
 
-Clean runs: `make signoff` on a clean clone at commit `441830e` (run `C1`)
-repeated runs `R6` and `R8` bit for bit. A clean clone at commit `42103ed`
-(run `C3`) rebuilt runs `R6` and `R9` bit for bit, in 53 and 41 minutes, and
-was stopped in its ECO stage when commit `a5f00dc` replaced that stage.
-Run `C4`, `make signoff` on a clean clone of commit `a5f00dc`, is the run that
-release 1.0 waits for; until it ends, the design is signed off per level on
-runs `R6` and `R11` but not yet from one clean run, and release 1.0 has not
-been made. `make handoff` wrote and read back every view of both levels from runs `R6`
+The design is signed off. Release 1.0 is commit `a5f00dc` and run `C4`:
+`make signoff` on a clean clone of that commit, with an empty `build/`, took
+2 hours 53 minutes and ended with SIGNOFF PASS on both levels (`tdf_slice` 28
+passed, `tdf_top` 30 passed; the lock check has nothing to compare in a
+clone that stands alone) and all 12 own checks and 7 own self-tests passing.
+`signoff run --release` on the same databases ends SIGNOFF PASS for
+`tdf_slice` (in the clone of `C4`) and for `tdf_top` (31 passed, in the work
+tree, where the lock check compares too). Later commits change only
+documents and records. Earlier clean runs: `C1` (commit `441830e`) repeated
+runs `R6` and `R8`, and `C3` (commit `42103ed`) rebuilt `R6` and `R9` and was
+stopped in the ECO stage that `a5f00dc` replaced.
+
+`make handoff` wrote and read back every view of both levels from runs `R6`
 and `R11` in 7 minutes. The CI test, `.ci/run` on a clean clone of commit
 `e668a68` with an empty home folder, passed in 15 minutes.
 

@@ -692,8 +692,9 @@ is part of the repository, not of the hand-off folder. The kit's extraction
 rules have a single corner, so the SPEF files of one level are the same
 extraction.
 
-``make handoff`` was run on partition run R6 and top run R11. It wrote every
-file above for both levels in 7 minutes, and read each one back: the LEF
+``make handoff`` was run on partition run R6 and top run R11, and again in
+the clone of clean run C4 after its ``make signoff``. Each run wrote every
+file above for both levels in 7 to 8 minutes, and read each one back: the LEF
 into OpenROAD with its pins against the netlist's ports, each Liberty with
 its pins against the ports, each SPEF for every driven net, and each SDC into
 OpenSTA with the final netlist, without a warning.

@@ -69,3 +69,18 @@ The ECO stage (reference sessions, the ECO session and the final report and
 GDS steps) ran from 09:11 to 09:42, by its logs' times; ``stage_times.sh``
 does not list it yet. Its detailed route went from 778 markers to none in
 five passes, as in R11.
+
+5 Release and hand-off
+======================
+
+After the run, in the same clone:
+
+.. code-block:: text
+
+   signoff run signoff/tdf_slice.toml --release   SIGNOFF PASS tdf_slice: 28 passed
+   signoff run signoff/tdf_top.toml --release     SIGNOFF PASS tdf_top: 30 passed
+   make handoff                                   PASS hand-off views of tdf_slice, of tdf_top
+
+Both release runs list lock, antenna, rebuilt and faults as not applicable
+(and frozen and levels at the partition). Release 1.0 is commit ``a5f00dc``,
+tagged ``release-1.0`` in the repository.

@@ -90,9 +90,11 @@ The design is signed off. Release 1.0 is commit `a5f00dc` and run `C4`:
 2 hours 53 minutes and ended with SIGNOFF PASS on both levels (`tdf_slice` 28
 passed, `tdf_top` 30 passed; the lock check has nothing to compare in a
 clone that stands alone) and all 12 own checks and 7 own self-tests passing.
-`signoff run --release` on the same databases ends SIGNOFF PASS for
-`tdf_slice` (in the clone of `C4`) and for `tdf_top` (31 passed, in the work
-tree, where the lock check compares too). Later commits change only
+`signoff run --release` on the databases of `C4` ends SIGNOFF PASS for
+`tdf_slice` (28 passed) and `tdf_top` (30 passed), and on the identical
+databases of the work tree, where the lock check compares too, `tdf_top`
+passes with 31. `make handoff` in the clone of `C4`, after its
+`make signoff`, wrote and read back every view of both levels. Later commits change only
 documents and records. Earlier clean runs: `C1` (commit `441830e`) repeated
 runs `R6` and `R8`, and `C3` (commit `42103ed`) rebuilt `R6` and `R9` and was
 stopped in the ECO stage that `a5f00dc` replaced.

@@ -15,3 +15,5 @@ tdf_top,R8,final,4.6,0.0,6.0,0,0,3298,441830e
 tdf_top,R9,final,8.2,0.0,3.0,0,0,3304,a1f8159
 tdf_top,R10,eco,25.5,0.0,8.4,0,0,3311,42103ed
 tdf_top,R11,eco,26.4,0.0,9.9,0,0,3311,a5f00dc
+tdf_slice,C4,final,3.1,0.0,4.7,0,0,6203,a5f00dc
+tdf_top,C4,eco,26.4,0.0,9.9,0,0,3311,a5f00dc

@@ -46,3 +46,9 @@ C4          ``c4_clean_signoff.rst``       ``make signoff`` from a clean clone a
 
 The layout pictures are made by ``scripts/layout_picture.py`` from the DEF of
 the run, with the M1 rails, the SRAM pins and the reserved M6 bands shown.
+``tdf_filter.png``, the README's picture, is drawn by ``make picture`` from
+the final databases of runs R6 and R11, which clean run C4 rebuilt with the
+same netlists. ``tdf_slice_routed.png`` shows run R6 and
+``tdf_top_routed.png`` run R5. The top's picture was not redrawn for R11: the
+script drew an empty die from R11's DEF with the kit's LEF files given by
+hand, and the cause was not traced.

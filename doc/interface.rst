@@ -161,17 +161,22 @@ Code    Reason                   Check
 10      permission denied        the entry's permission bit of the request type is set
 11      fill error               the table line was read without ``fill_rsp_error``
 12      tracker error            the parked header had no uncorrectable error
+13      context locked           a ``CTX_WRITE`` finds no readable, valid context in
+                                 CONFIG_LOCKED or RUN (section 4.2)
 ======  =======================  ===========================================================
 
-Checks 1 to 6 are made at the top level, 7 to 11 in the slice, and 12 at egress.
+Checks 1 to 6 and 13 are made at the top level, 7 to 11 in the slice, and 12
+at egress.
 A request that fails a top-level check is never sent to a slice. Reason 12
 replaces any other reason. With reason 12 the egress header is the corrupted
 parked word as read, and the reject flag is set.
 
 A ``LOCK_SET`` whose stream context has an uncorrectable error is refused with
-reason 6 and writes nothing. Every other configuration packet takes effect and
-is acknowledged with reason 0, apart from a reserved ``ERR_INJECT`` kind, which
-is refused with reason 1.
+reason 6 and writes nothing. A ``CTX_WRITE`` to a valid context in
+CONFIG_LOCKED or RUN is refused with reason 13 and writes nothing (section
+4.2). Every other configuration
+packet takes effect and is acknowledged with reason 0, apart from a reserved
+``ERR_INJECT`` kind, which is refused with reason 1.
 
 2.5 Reject report
 -----------------
@@ -281,9 +286,22 @@ After reset every context is all zeros, so every stream is invalid until a
 lock-state changes for the purpose of this section, even when the new state
 equals the old one.
 
-A lock-state change waits until every older request of its stream has left on
-egress. It then writes the context and is acknowledged. Every transfer that
-entered after it sees the new word. Transfers of other streams that entered
+A ``CTX_WRITE`` is refused when the context word that it would replace is
+valid, has no uncorrectable error and is in CONFIG_LOCKED or RUN. It writes
+nothing and is acknowledged with reason 13. A ``CTX_WRITE`` to a context that
+is invalid, in CONFIG_UNLOCKED or ERROR, or read with an uncorrectable error
+takes effect, so a write still repairs a broken context (section 7). To
+configure a locked or running stream again, the host first sends ``LOCK_SET``
+to CONFIG_UNLOCKED. A refused ``CTX_WRITE`` leaves an armed context injection
+armed for the next ``CTX_WRITE`` or ``LOCK_SET`` that writes the context. Release 1.0 of the filter
+lacks this rule: there a ``CTX_WRITE`` takes effect in every lock state.
+
+A lock-state change, refused ``CTX_WRITE`` included, waits until every older
+request of its stream has left on egress. It is decided on the context word
+that is current at that point, after single-bit correction, which is the word
+that the last lock-state change of its stream ahead of it left. It then
+writes the context, unless it is refused, and is acknowledged. Every transfer
+that entered after it sees the word that it leaves. Transfers of other streams that entered
 after it wait behind it as well, because the ingress pipeline is in order.
 Older requests are checked against the word that was current when they were
 checked, even if they leave after the change was made. The wait can be seen at
@@ -428,8 +446,9 @@ Kind    Error
 1       the next install of the slice writes the tag with inverted parity
 2       the next install of the slice writes two data bits inverted
 3       the next install of the slice writes one data bit inverted
-4       the next context write has two bits inverted
-5       the next context write has one bit inverted
+4       the next context write has two bits inverted (a ``CTX_WRITE`` or
+        ``LOCK_SET`` that writes the context, never a refused one)
+5       the next context write has one bit inverted (as kind 4)
 6       the next parked header word has two bits inverted
 7       the next parked header word has one bit inverted
 0       reserved, refused with reason 1
@@ -440,7 +459,9 @@ A double-bit error in a context gives reason 6 for requests of that stream
 until a ``CTX_WRITE`` replaces the word. A tag parity error or a double-bit
 entry error makes the next lookup of that way miss, and its install repairs the
 way (section 5.3). A double-bit error in a parked header gives reason 12 for
-that one transfer.
+that one transfer. On a ``CTX_WRITE``, reason 12 hides whether the write took
+effect, so the host sends ``LOCK_SET`` to CONFIG_UNLOCKED and writes the
+context again.
 
 8 Partition ports
 =================
@@ -535,7 +556,11 @@ its stream
 request ahead of a lock-state change of      checked against the old context, and leaves
 its stream                                   before the change's acknowledgement
 lock-state change behind a request of its    waits until that request has left on egress
-stream that waits for a fill
+stream that waits for a fill                 (a refused ``CTX_WRITE`` too)
+request behind a refused CTX_WRITE of its    sees the unchanged context
+stream
+CTX_WRITE behind a CTX_WRITE or LOCK_SET of  decided on the word that the change ahead
+its stream                                   leaves, an injected error included
 request behind a PAGE_INV covering its page  its verdict comes from the table, read after
                                              the invalidation
 request ahead of a PAGE_INV covering its     verdict from the cache or from a fill read

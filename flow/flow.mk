@@ -9,6 +9,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 # Every stage runs at this thread count, so that a run repeats exactly.
 override NUM_CORES := 8
 OPENROAD     ?= openroad
+# Own sessions end their logs with the line that ORFS writes for its steps.
+SESSION_TIME := /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 
 WORK    ?= $(PROJECT_ROOT)/build/flow/$(LEVEL)
 RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
@@ -134,7 +136,7 @@ $(ECO_REPORTS)/reference.txt: $(RESULTS)/6_final.odb $(SLICE_ROUTED)/6_final.odb
 	      KIT_LIBERTY=$(FLOW_HOME)/platforms/asap7/lib/NLDM SEQ_LIBERTY=$(OWN_LIBERTY) \
 	      TOP_NETLIST=$(RESULTS)/6_final.v TOP_SPEF=$(RESULTS)/6_final.spef SLICE_VIEW=$$view \
 	      SLICE_NETLIST=$(SLICE_ROUTED)/6_final.v SLICE_SPEF=$(SLICE_ROUTED)/6_final.spef \
-	      sta -no_init -no_splash -exit flow/tdf_top/eco_reference.tcl > $(ECO_LOGS)/reference_$${scope}_$$corner.log 2>&1 ) & \
+	      $(SESSION_TIME) sta -no_init -no_splash -exit flow/tdf_top/eco_reference.tcl > $(ECO_LOGS)/reference_$${scope}_$$corner.log 2>&1 ) & \
 	  done; \
 	done; \
 	wait
@@ -148,7 +150,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_REPORTS)/reference.txt $(RESULTS)/6_final.odb
 	cd $(PROJECT_ROOT) && $(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_DONT_USE='$(DONT_USE_CTS)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_REFERENCE=$(ECO_REPORTS)/reference.txt \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/tdf_top/eco.tcl \
+	  $(SESSION_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/tdf_top/eco.tcl \
 	  > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep -E "^ECO |FLW-097" $(ECO_LOGS)/6_0_eco.log
 
@@ -157,6 +159,66 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	test -s $(ECO_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Functional ECO 1 on the released top
+# ----------------------------------------------------------------------------
+
+# The release 1.0 sources stay as committed. eco/eco1 holds the RTL, bench
+# and model patches, applied to a copy in build/eco1/src, whose RTL is
+# synthesized again as the top flow synthesizes it (the reference for
+# equivalence). flow/tdf_top/eco1.tcl then adds the gates of the change to
+# the final database of the top's eco variant, as the flow variant eco1.
+ECO1_SRC      := $(PROJECT_ROOT)/build/eco1/src
+ECO1_SYNTH    := $(PROJECT_ROOT)/build/eco1/synth
+ECO1_RESULTS  := $(WORK)/results/asap7/$(LEVEL)/eco1
+ECO1_REPORTS  := $(WORK)/reports/asap7/$(LEVEL)/eco1
+ECO1_LOGS     := $(WORK)/logs/asap7/$(LEVEL)/eco1
+ECO1_INPUTS   := $(wildcard $(PROJECT_ROOT)/eco/eco1/*.patch) $(PROJECT_ROOT)/scripts/eco/sources.sh \
+                 $(shell cd $(PROJECT_ROOT) && find rtl tb tests model -type f 2>/dev/null | sed 's|^|$(PROJECT_ROOT)/|')
+ECO1_VERILOG  := $(sort $(wildcard $(ECO1_SRC)/rtl/top/*.v)) $(sort $(wildcard $(ECO1_SRC)/rtl/common/*.v)) \
+                 $(sort $(wildcard $(ECO1_SRC)/rtl/slice/*.v)) $(ECO1_SRC)/rtl/models/fakeram_256x128.v
+
+.PHONY: eco1-sources eco1-synth eco1
+
+eco1-sources: $(ECO1_SRC)/.applied
+
+$(ECO1_SRC)/.applied: $(ECO1_INPUTS)
+	cd $(PROJECT_ROOT) && scripts/eco/sources.sh eco1
+	touch $@
+
+# The variant's synthesis is started afresh, because ORFS judges its steps
+# by date and the patched copy is remade whole.
+eco1-synth: $(ECO1_SYNTH)/tdf_top.v
+
+$(ECO1_SYNTH)/tdf_top.v: $(ECO1_SRC)/.applied $(WORK)/$(LEVEL).flow.sdc
+	rm -rf $(WORK)/results/asap7/$(LEVEL)/eco1_synth $(WORK)/logs/asap7/$(LEVEL)/eco1_synth \
+	  $(WORK)/objects/asap7/$(LEVEL)/eco1_synth $(WORK)/reports/asap7/$(LEVEL)/eco1_synth
+	mkdir -p $(ECO1_SYNTH)
+	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES='$(ECO1_VERILOG)' synth > $(ECO1_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
+	cp $(WORK)/results/asap7/$(LEVEL)/eco1_synth/1_2_yosys.v $@
+	grep -E "Chip area|cells$$" $(WORK)/reports/asap7/$(LEVEL)/eco1_synth/synth_stat.txt | tail -2
+
+ECO1_START   := $(ECO_RESULTS)/6_final.odb
+ECO1_SCRIPTS := $(PROJECT_ROOT)/flow/tdf_top/eco1.tcl $(PROJECT_ROOT)/flow/tdf_top/global_route.tcl $(COMMON)/load.tcl
+
+eco1: eco eco1-synth
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk LEVEL=$(LEVEL) $(ECO1_RESULTS)/6_final.odb
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START) $(ECO1_SCRIPTS) $(OBJECTS)/vars.tcl
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	cd $(PROJECT_ROOT) && $(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) ECO1_START=$(ECO1_START) \
+	  ECO1_SPEF=$(ECO_RESULTS)/6_final.spef ECO1_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  ECO1_RESULTS=$(ECO1_RESULTS) ECO1_REPORTS=$(ECO1_REPORTS) \
+	  $(SESSION_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/tdf_top/eco1.tcl \
+	  > $(ECO1_LOGS)/6_0_eco1.log 2>&1 || { tail -20 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
+	grep -E "^ECO1 |FLW-(0997|1001|1004|1009|1011)" $(ECO1_LOGS)/6_0_eco1.log
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS_LATE) FLOW_VARIANT=eco1 do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	test -s $(ECO1_RESULTS)/6_final.gds
 
 clean-floorplan:
 	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
@@ -252,21 +314,23 @@ ifeq ($(LEVEL),tdf_top)
 endif
 	test $$(grep -c '^chain ' $@) -eq $(if $(filter tdf_top,$(LEVEL)),20,4)
 
+SCAN_DIR ?= scan_sim
+
 scan-sim: $(FINAL_STAGE) $(WORK)/scan_chains.txt
-	scripts/scan_shift_sim.sh $(LEVEL) "$(SCAN_NETLISTS)" $(WORK)/scan_chains.txt $(WORK)/scan_sim
+	scripts/scan_shift_sim.sh $(LEVEL) "$(SCAN_NETLISTS)" $(WORK)/scan_chains.txt $(WORK)/$(SCAN_DIR)
 
 # The same simulation on a copy whose chain 1 is cut at its middle flop must
 # fail.
 scan-sim-selftest: $(FINAL_STAGE) $(WORK)/scan_chains.txt
-	mkdir -p $(WORK)/scan_sim_cut
+	mkdir -p $(WORK)/$(SCAN_DIR)_cut
 	flop=$$(awk '$$1 == "chain" && $$2 == 1 {name = $$(4 + int($$3 / 2)); gsub(/\\/, "", name); print name}' \
 	  $(RESULTS)/scan_chains.txt); \
 	awk -v flop="$$flop" 'index($$0, " " flop " ") || index($$0, "\\" flop " ") {found = 1} \
 	  found && /\.SI\(/ {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); found = 0} {print}' \
-	  $(FINAL_RESULTS)/6_final.v > $(WORK)/scan_sim_cut/cut.v
-	! cmp -s $(FINAL_RESULTS)/6_final.v $(WORK)/scan_sim_cut/cut.v
-	! scripts/scan_shift_sim.sh $(LEVEL) "$(WORK)/scan_sim_cut/cut.v $(filter-out $(FINAL_RESULTS)/6_final.v,$(SCAN_NETLISTS))" \
-	  $(WORK)/scan_chains.txt $(WORK)/scan_sim_cut
+	  $(FINAL_RESULTS)/6_final.v > $(WORK)/$(SCAN_DIR)_cut/cut.v
+	! cmp -s $(FINAL_RESULTS)/6_final.v $(WORK)/$(SCAN_DIR)_cut/cut.v
+	! scripts/scan_shift_sim.sh $(LEVEL) "$(WORK)/$(SCAN_DIR)_cut/cut.v $(filter-out $(FINAL_RESULTS)/6_final.v,$(SCAN_NETLISTS))" \
+	  $(WORK)/scan_chains.txt $(WORK)/$(SCAN_DIR)_cut
 	@echo "PASS selftest: the scan shift simulation rejects a cut chain"
 
 # ----------------------------------------------------------------------------
@@ -280,7 +344,7 @@ views: final $(OBJECTS)/vars.tcl
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/READY
 	for corner in slow fast typical; do \
-	  $(CHECK_ENV) VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit \
+	  $(CHECK_ENV) VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(SESSION_TIME) $(OPENROAD) -no_init -no_splash -exit \
 	    $(PROJECT_ROOT)/flow/$(LEVEL)/views.tcl > $(VIEWS)/$(LEVEL)_$$corner.log 2>&1 \
 	    || { tail $(VIEWS)/$(LEVEL)_$$corner.log; exit 1; }; \
 	done

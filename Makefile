@@ -6,18 +6,31 @@ LEVELS  := tdf_slice tdf_top
 SIGNOFF ?= signoff
 FLOW    := $(MAKE) -f flow/flow.mk
 
-.PHONY: all test ci lint bench coverage mutants early place check-floorplan \
-        check-floorplan-selftest xcheck model synth views gds picture signoff handoff clean
+.PHONY: all test ci function-checks flow-checks lint bench coverage mutants eco1-bench early place check-floorplan \
+        check-floorplan-selftest xcheck model synth views gds eco1 eco1-model picture signoff \
+        handoff clean
 
 all: place
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The test command of the README: function checks of both levels, the
-# constraints of both levels before routing, and the partition through
-# global placement with its floorplan check.
-test ci: bench coverage mutants xcheck early check-floorplan check-floorplan-selftest
+# The test command of the README: function checks of both levels and of the
+# ECO 1 copy, the constraints of both levels before routing, and the
+# partition through global placement with its floorplan check. The flow
+# checks run beside the function checks, and their output follows at the end.
+test ci:
+	mkdir -p build/logs
+	status=0; \
+	$(MAKE) --no-print-directory flow-checks > build/logs/flow_checks.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory function-checks || status=1; \
+	wait $$flow || { status=1; echo "flow checks failed"; }; \
+	cat build/logs/flow_checks.log; \
+	exit $$status
+
+function-checks: bench coverage mutants xcheck eco1-bench
+
+flow-checks: early check-floorplan check-floorplan-selftest
 
 bench:
 	for level in $(LEVELS); do \
@@ -36,6 +49,12 @@ mutants:
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants \
 	    --out build/signoff/$$level.mutants || exit 1; \
 	done
+
+# Bench of the patched copy of ECO 1, with its own configuration
+eco1-bench:
+	$(FLOW) LEVEL=tdf_top eco1-sources
+	$(SIGNOFF) run signoff/tdf_top_eco1.toml --only lock,design,bench \
+	  --out build/signoff/tdf_top_eco1.function
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -93,35 +112,43 @@ picture:
 	$(or $(PYTHON_EXE),python3) scripts/filter_picture.py $(PICTURE_DIR)/shapes.txt runs/tdf_filter.png
 
 # ----------------------------------------------------------------------------
+# Functional ECO 1
+# ----------------------------------------------------------------------------
+# Release 1.0 is rebuilt from the committed sources, and ECO 1 is made on
+# its final top (flow/tdf_top/eco1.tcl), with the RTL, bench and model
+# patches of eco/eco1 applied to a copy in build/eco1/src.
+eco1: gds
+	$(FLOW) LEVEL=tdf_top eco1
+
+eco1-model:
+	$(FLOW) LEVEL=tdf_top eco1-sources
+	$(MAKE) -C build/eco1/src/model model BUILD=$(CURDIR)/build/eco1/model
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is rebuilt from the checkout, then judged by the signoff
-# command and the own checks. A failing check does not stop the others, and
-# the target fails at the end.
-# Each step's wall time goes to build/stage_times.txt, and
-# scripts/stage_times.sh adds the flow stages from their logs.
-signoff: gds
+# Every level is rebuilt from the checkout, ECO 1 included, then judged by
+# the signoff command and the own checks (scripts/signoff/run_all.sh, which
+# runs independent steps side by side and fails at the end if any failed).
+# scripts/stage_times.sh adds the flow stages from their logs to the timed
+# steps.
+signoff: eco1
 	status=0; \
-	: > build/stage_times.txt; \
-	timed() { local level=$$1 step=$$2 start=$$SECONDS; shift 2; "$$@" || status=1; \
-	  printf "%-10s %-26s %7d s\n" $$level $$step $$((SECONDS - start)) >> build/stage_times.txt; }; \
-	for level in $(LEVELS); do \
-	  timed $$level scan-sim $(FLOW) LEVEL=$$level scan-sim scan-sim-selftest; \
-	  timed $$level signoff-run $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level; \
-	done; \
-	timed both own-checks $(MAKE) -f scripts/signoff/signoff.mk own-checks; \
-	timed both own-selftests $(MAKE) -f scripts/signoff/signoff.mk selftest; \
+	scripts/signoff/run_all.sh || status=1; \
 	scripts/stage_times.sh || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# Views of both levels into build/handoff, from the final databases that
-# make signoff leaves. SLICE_RESULTS and TOP_RESULTS name other results
-# folders.
+# Views of the partition and of the top after ECO 1 into build/handoff, from
+# the final databases that make signoff leaves. SLICE_RESULTS and
+# TOP_RESULTS name other results folders (the release 1.0 top is in the
+# flow variant eco).
+TOP_RESULTS ?= build/flow/tdf_top/results/asap7/tdf_top/eco1
+
 handoff:
-	$(MAKE) -f scripts/handoff/handoff.mk handoff
+	$(MAKE) -f scripts/handoff/handoff.mk handoff TOP_RESULTS=$(TOP_RESULTS)
 
 clean:
-	rm -rf build/flow build/signoff build/views build/own
+	rm -rf build/flow build/signoff build/views build/own build/own_eco1 build/eco1 build/logs

@@ -131,8 +131,8 @@ tree. The stale pending rows of the macros LEF, the port slack and the IR
 drop were removed, as ``signoff`` asks. Each miss stands in
 ``signoff/pending``.
 
-The routed top is shown in ``tdf_top_routed.png`` (M6 and M7: the H-tree's
-trunk and legs and the spine's wiring). The power and IR figures are
+The picture of the routed R5 top was replaced in ``tdf_top_routed.png`` by
+one of R11. The power and IR figures are
 estimates, because the SRAMs' power is only what their Liberty views state.
 
 The scan shift simulation of the R5 netlist with the R4 partition passed all

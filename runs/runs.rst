@@ -49,6 +49,11 @@ the run, with the M1 rails, the SRAM pins and the reserved M6 bands shown.
 ``tdf_filter.png``, the README's picture, is drawn by ``make picture`` from
 the final databases of runs R6 and R11, which clean run C4 rebuilt with the
 same netlists. ``tdf_slice_routed.png`` shows run R6 and
-``tdf_top_routed.png`` run R5. The top's picture was not redrawn for R11: the
-script drew an empty die from R11's DEF with the kit's LEF files given by
-hand, and the cause was not traced.
+``tdf_top_routed.png`` run R11, drawn from R11's DEF with the kit's LEF
+files, the two SRAM LEF files and the partition abstract. The top's picture
+shows the die, the partition abstracts with their M6 power pins, the SRAMs,
+the cell rows and the M4 to M7 wiring, with the H-tree trunk on M7 and its
+legs on M6. A first redraw for R11 gave an empty die, because every one of
+those LEF files names a FOREIGN cell, which KLayout leaves as an empty
+placeholder for a GDS cell. The script now takes the LEF geometry and stops
+when a master has none.

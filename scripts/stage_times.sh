@@ -1,43 +1,161 @@
 #!/bin/bash
 # ============================================================================
-# stage_times.sh  Wall time of each flow stage and sign-off step
+# stage_times.sh  Wall time of each stage of make signoff
 # ============================================================================
 
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+root=${PROJECT_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
+build=${BUILD_ROOT:-$root/build}
 status=0
+total=0
+left_out=0
+not_run=0
+recipe_end=0
 
-# ORFS stages, from the elapsed time that each stage log ends with
-for level in tdf_slice tdf_top; do
-  logs=$root/build/flow/$level/logs/asap7/$level/base
-  if ! ls "$logs"/*.log > /dev/null 2>&1; then
-    echo "FAIL no stage logs of $level in $logs"
+flow_stages="1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro
+  2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+  3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report
+  6_1_merge"
+
+# Seconds of a log, as the Elapsed time lines of ORFS and its TIME_CMD give
+# them. A log written by make holds one line per sub-step, so they are added.
+elapsed() {
+  grep -h "^Elapsed time:" "$@" | sed -E 's/^Elapsed time: ([0-9:.]+).*/\1/' |
+    awk -F: '{s = 0; for (i = 1; i <= NF; i++) s = s * 60 + $i; sum += s; n++}
+             END {if (n) printf "%d\n", sum + 0.5}'
+}
+
+# Logs without an Elapsed time line are timed from their creation to their
+# last write, but from no earlier than the end of the step before them in
+# the same recipe. A rerun that truncates a log keeps its first creation
+# time, so a step run more than once in one build is overstated.
+file_span() {
+  local first last
+  first=$(stat -L -c %W "$@" | sort -n | head -1)
+  last=$(stat -L -c %Y "$@" | sort -n | tail -1)
+  [ "$first" -gt "$recipe_end" ] || first=$recipe_end
+  [ "$first" -gt 0 ] && [ "$last" -ge "$first" ] && echo $((last - first))
+}
+
+row() {
+  printf "%-10s %-8s %-24s %8s  %s\n" "$@"
+}
+
+# One stage from one or more logs that ran side by side. A missing log is
+# shown as ABSENT, which fails the script when it is "missing".
+stage() {
+  local level=$1 variant=$2 name=$3 absent=$4 times seconds source=log
+  shift 4
+  for log in "$@"; do
+    if [ ! -f "$log" ]; then
+      row "$level" "$variant" "$name" - "$absent"
+      if [ "$absent" = missing ]; then
+        left_out=$((left_out + 1))
+        status=1
+      else
+        not_run=$((not_run + 1))
+      fi
+      return
+    fi
+  done
+
+  times=$(for log in "$@"; do elapsed "$log"; done)
+  seconds=$(echo "$times" | sort -n | tail -1)
+  if [ $(echo "$times" | grep -c .) -ne $# ]; then
+    seconds=$(file_span "$@")
+    source="file times"
+  fi
+  if [ -z "$seconds" ]; then
+    row "$level" "$variant" "$name" - "no time in log"
+    left_out=$((left_out + 1))
+    status=1
+    return
+  fi
+
+  row "$level" "$variant" "$name" "$seconds" "$source"
+  total=$((total + seconds))
+  recipe_end=$(stat -L -c %Y "$@" | sort -n | tail -1)
+}
+
+row level variant stage seconds source
+row ---------- -------- ------------------------ -------- ----------
+
+# Partition: flow, then its abstract and timing views
+logs=$build/flow/tdf_slice/logs/asap7/tdf_slice/base
+for name in $flow_stages; do
+  stage tdf_slice base "$name" missing "$logs/$name.log"
+done
+recipe_end=0
+for corner in slow fast typical; do
+  stage tdf_slice views "$corner" missing "$build/views/tdf_slice_$corner.log"
+done
+
+# Top: flow, then the ECO on its routed database
+logs=$build/flow/tdf_top/logs/asap7/tdf_top
+for name in $flow_stages; do
+  stage tdf_top base "$name" missing "$logs/base/$name.log"
+done
+recipe_end=0
+stage tdf_top eco reference missing "$logs"/eco/reference_{flat,top}_{SS,FF}.log
+for name in 6_0_eco 6_report 6_1_merge; do
+  stage tdf_top eco "$name" missing "$logs/eco/$name.log"
+done
+
+# Functional ECO 1
+# The eco1 stages belong to make signoff once flow/tdf_top/eco1.tcl is in the
+# checkout. Before that they show as not run and are left out. After it, a
+# single missing log fails, and so does an eco1 that was not run at all.
+if [ ! -f "$root/flow/tdf_top/eco1.tcl" ]; then
+  absent="not run"
+elif [ -f "$build/eco1/synth/synth.log" ] || compgen -G "$logs/eco1/*.log" > /dev/null; then
+  absent=missing
+else
+  absent="not run"
+  status=1
+fi
+recipe_end=0
+stage tdf_top eco1 synth "$absent" "$build/eco1/synth/synth.log"
+for name in 6_0_eco1 6_report 6_1_merge; do
+  stage tdf_top eco1 "$name" "$absent" "$logs/eco1/$name.log"
+done
+
+# Steps of scripts/signoff/run_all.sh
+# Lines read LEVEL STEP SECONDS s [STATUS]. The steps of a batch run side by
+# side, so each step is listed and the batches' wall times are added.
+steps=$build/stage_times.txt
+timed=$(awk '$3 ~ /^[0-9]+$/ {print $1 ":" $2, $3}' "$steps" 2> /dev/null)
+expected="tdf_slice:scan-sim tdf_top:scan-sim tdf_top_eco1:scan-sim tdf_top:xcheck
+  tdf_top_eco1:xcheck tdf_top_eco1:release-tests tdf_slice:signoff-run tdf_top:signoff-run
+  tdf_top_eco1:signoff-run wall:batch-1 tdf_top:own-checks tdf_top_eco1:own-checks wall:batch-2
+  both:own-selftests wall:batch-3"
+for step in $expected; do
+  seconds=$(echo "$timed" | awk -v step="$step" '$1 == step {s = $2} END {print s}')
+  if [ -z "$seconds" ]; then
+    row "${step%%:*}" make "${step#*:}" - missing
+    left_out=$((left_out + 1))
     status=1
     continue
   fi
-  total=0
-  for log in "$logs"/[0-9]*.log; do
-    line=$(grep -h "^Elapsed time:" "$log" | tail -1)
-    if [ -z "$line" ]; then
-      echo "FAIL $(basename "$log" .log) of $level has no elapsed time"
-      status=1
-      continue
-    fi
-    seconds=$(echo "$line" | sed -E 's/^Elapsed time: ([0-9:.]+).*/\1/' |
-      awk -F: '{s = 0; for (i = 1; i <= NF; i++) s = s * 60 + $i; printf "%d", s}')
+  if [ "${step%%:*}" = wall ]; then
+    row "${step%%:*}" make "${step#*:}" "$seconds" "wall, added"
     total=$((total + seconds))
-    printf "%-10s %-26s %7d s\n" "$level" "$(basename "$log" .log)" "$seconds"
-  done
-  printf "%-10s %-26s %7d s\n" "$level" "all stages" "$total"
+  else
+    row "${step%%:*}" make "${step#*:}" "$seconds" "in its batch"
+  fi
 done
-
-# Steps of make signoff after the layout, as the Makefile timed them
-steps=$root/build/stage_times.txt
-if [ -s "$steps" ]; then
-  cat "$steps"
-else
-  echo "FAIL no step times in $steps"
+while read -r step seconds; do
+  case " $(echo $expected) " in *" $step "*) continue ;; esac
+  [ -n "$step" ] || continue
+  row "${step%%:*}" make "${step#*:}" "$seconds" "not expected"
   status=1
-fi
+done <<< "$timed"
+
+# Total
+row ---------- -------- ------------------------ -------- ----------
+note=$(printf '%d:%02d h:min' $((total / 3600)) $((total % 3600 / 60)))
+[ $left_out -eq 0 ] || note="$note, $left_out without a time"
+[ $not_run -eq 0 ] || note="$note, $not_run not run"
+row total "" "" "$total" "$note"
+[ $status -eq 0 ] || echo "FAIL stage times: a stage of make signoff has no log or no time"
 exit $status

@@ -5,7 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+src=${XCHECK_SOURCES:-.}
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 
 # The clock gate is a kit cell, read in place from the platform
@@ -17,7 +18,8 @@ fi
 
 # Compile, with any extra defines given on the command line
 if ! iverilog -g2012 -s tdf_xcheck_tb -o "$out/xcheck.vvp" "$@" \
-    tests/cases/tdf_xcheck_tb.v rtl/common/*.v rtl/slice/*.v rtl/top/*.v rtl/models/*.v "$cells" \
+    "$src"/tests/cases/tdf_xcheck_tb.v "$src"/rtl/common/*.v "$src"/rtl/slice/*.v "$src"/rtl/top/*.v \
+    "$src"/rtl/models/*.v "$cells" \
     > "$out/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$out/compile.log"
   echo "XCHECK FAIL: compilation failed, see $out/compile.log"

@@ -126,7 +126,8 @@ done
 steps=$build/stage_times.txt
 timed=$(awk '$3 ~ /^[0-9]+$/ {print $1 ":" $2, $3}' "$steps" 2> /dev/null)
 expected="tdf_slice:scan-sim tdf_top:scan-sim tdf_top_eco1:scan-sim tdf_top:xcheck
-  tdf_top_eco1:xcheck tdf_top_eco1:release-tests tdf_slice:signoff-run tdf_top:signoff-run
+  tdf_top_eco1:xcheck tdf_top_eco1:release-tests tdf_top_eco1:own-equiv tdf_top_eco1:equiv-selftest
+  tdf_slice:signoff-run tdf_top:signoff-run
   tdf_top_eco1:signoff-run wall:batch-1 tdf_top:own-checks tdf_top_eco1:own-checks wall:batch-2
   both:own-selftests wall:batch-3"
 for step in $expected; do

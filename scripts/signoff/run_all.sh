@@ -56,6 +56,9 @@ step tdf_top_eco1 scan-sim      $FLOW LEVEL=tdf_top FINAL_STAGE= FINAL_RESULTS=$
 step tdf_top      xcheck        scripts/xcheck.sh
 step tdf_top_eco1 xcheck        env XCHECK_SOURCES=build/eco1/src XCHECK_OUT=build/xcheck_eco1 scripts/xcheck.sh
 step tdf_top_eco1 release-tests scripts/eco/release_tests.sh
+step tdf_top_eco1 own-equiv     scripts/eco/equiv.sh build/eco1/synth/tdf_top.v $ECO1_TOP/6_final.v build/eco1/equiv
+step tdf_top_eco1 equiv-selftest scripts/eco/equiv.sh --selftest build/eco1/synth/tdf_top.v $ECO1_TOP/6_final.v \
+                                  build/eco1/equiv_selftest
 step tdf_slice    signoff-run   $SIGNOFF run signoff/tdf_slice.toml --out build/signoff/tdf_slice
 step tdf_top      signoff-run   $SIGNOFF run signoff/tdf_top.toml --out build/signoff/tdf_top
 step tdf_top_eco1 signoff-run   $SIGNOFF run signoff/tdf_top_eco1.toml --out build/signoff/tdf_top_eco1

@@ -112,3 +112,46 @@ through the specification as first written, and each fix is part of the
 specification now. Findings M1 and M2 are counterexamples of the pipeline
 model against the specification as first written (Protocol Models,
 section 4).
+
+2 Findings on ECO 1
+===================
+
+The change of release 1.1, which refuses a ``CTX_WRITE`` to a valid, readable
+context in CONFIG_LOCKED or RUN with reason 13, was reviewed before the ECO
+was built, by working cases through the Interface Specification and the
+patched RTL and by a directed simulation of the patched RTL outside the
+project's bench. The five cases of the change were worked in full, as were
+back-to-back writes, a refused write followed by a ``LOCK_SET``, invalid and
+ERROR contexts, header injection on a refused write and the reason path
+through the tracker and egress. A reset while a refused write waits was
+simulated once only, and the SRAM port sharing was reasoned through but not
+simulated. The review found no defect in the RTL patch. Its findings and
+what covers each are listed below.
+
+======  ==========  ======================================================  ====================================================  ===========================================
+ID      Severity    Failing case                                            Fix                                                   Covered by
+======  ==========  ======================================================  ====================================================  ===========================================
+E1      serious     The change had no bench or model patch yet: on the      Bench patch: the reference model refuses the write    all 12 runs of the ECO bench and the six
+                    patched RTL 8 of the 12 bench runs failed at a          without writing the context or using the armed        directed runs
+                    ``CTX_WRITE`` acknowledged with reason 13               injection, and keeps it a lock-state change
+E2      moderate    An injection of kind 4 armed, a refused ``CTX_WRITE``,  Interface, section 7: kinds 4 and 5 hit the next      ``locked_inject``
+                    then a ``LOCK_SET``: the RTL puts the error on the      ``CTX_WRITE`` or ``LOCK_SET`` that writes the
+                    ``LOCK_SET``'s write, which the text did not define     context, never a refused one
+E3      moderate    The text still said that checks 1 to 6 are made at the  Interface, sections 2.4, 4.2 and 10: check 13 at the  ``locked_forward``, ``unlock_write``,
+                    top and that later transfers see the new word, and had  top, later transfers see the word that the change     ``locked_order``
+                    no ordering rows for a refused write                    leaves, three rows in the ordering table
+E4      moderate    "As read for the write" was open: the RTL decides on    Interface, section 4.2: decided on the corrected      ``locked_states``, ``unlock_write``
+                    the word forwarded from a change ahead, after           word that the last change of its stream ahead of it
+                    single-bit correction (kind 5 flips the valid bit)      left
+E5      minor       A header double-bit error (kind 6) on a ``CTX_WRITE``   Interface, section 7: the host unlocks the stream     no test; a text change only
+                    gives reason 12, which hides whether the write took     and writes the context again
+                    effect
+E6      minor       Reason bit 3 is derived from ``stage4_write`` and       Kept, with the reason in the RTL comment; every       the reason check of every bench run
+                    reason bit 0; a later change that gives a write an odd  reason that the bench sees is checked against the
+                    reason, or adds a top-level reason of 8 or more,        model
+                    breaks it silently
+E7      minor       A new RTL comment cited the specification by section    Comment reworded in the RTL patch                     reading of the patch
+E8      moderate    The layout script keeps the plain write flag on loads   The script finds the loads by their fan-out, and the  ``signoff`` rtl and equiv, own equivalence
+                    whose fan-out reaches ``drain_ok``; a shared gate       ECO's netlist is compared with the patched RTL and    check
+                    there would forward refused words                       with its resynthesis
+======  ==========  ======================================================  ====================================================  ===========================================

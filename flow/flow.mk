@@ -188,16 +188,20 @@ $(ECO1_SRC)/.applied: $(ECO1_INPUTS)
 	touch $@
 
 # The variant's synthesis is started afresh, because ORFS judges its steps
-# by date and the patched copy is remade whole.
+# by date and the patched copy is remade whole. Registers whose flop type
+# the change alters (the tracker's reason bit 3 lost its synchronous clear)
+# take their release names, so that equivalence pairs them by name.
 eco1-synth: $(ECO1_SYNTH)/tdf_top.v
 
-$(ECO1_SYNTH)/tdf_top.v: $(ECO1_SRC)/.applied $(WORK)/$(LEVEL).flow.sdc
+$(ECO1_SYNTH)/tdf_top.v: $(ECO1_SRC)/.applied $(WORK)/$(LEVEL).flow.sdc $(ECO_RESULTS)/6_final.v \
+                         $(PROJECT_ROOT)/scripts/eco/align_names.py
 	rm -rf $(WORK)/results/asap7/$(LEVEL)/eco1_synth $(WORK)/logs/asap7/$(LEVEL)/eco1_synth \
 	  $(WORK)/objects/asap7/$(LEVEL)/eco1_synth $(WORK)/reports/asap7/$(LEVEL)/eco1_synth
 	mkdir -p $(ECO1_SYNTH)
 	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES='$(ECO1_VERILOG)' synth > $(ECO1_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
-	cp $(WORK)/results/asap7/$(LEVEL)/eco1_synth/1_2_yosys.v $@
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/eco/align_names.py \
+	  $(WORK)/results/asap7/$(LEVEL)/eco1_synth/1_2_yosys.v $(ECO_RESULTS)/6_final.v $@
 	grep -E "Chip area|cells$$" $(WORK)/reports/asap7/$(LEVEL)/eco1_synth/synth_stat.txt | tail -2
 
 ECO1_START   := $(ECO_RESULTS)/6_final.odb

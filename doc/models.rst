@@ -299,3 +299,37 @@ and the RTL must do the same or show that its choice is equivalent.
 * An invalidation of a page in one slice marks the fills of that line in every
   slice, because the line holds the covered page.
 * An error injection applies to the next install after it is armed.
+
+7 ECO 1
+=======
+
+Release 1.1 refuses a ``CTX_WRITE`` to a valid, readable context in
+CONFIG_LOCKED or RUN (Interface, section 4.2). ``eco/eco1/model.patch``
+brings the message model to that rule, and ``make eco1-model`` runs it from
+the patched copy in ``build/eco1/src``. The lock state gains UNLOCKED, which
+stands for every word that a write may replace (CONFIG_UNLOCKED, ERROR,
+invalid or read with an uncorrectable error), and a reset context is
+UNLOCKED. The host's view follows refusals, every configuration packet
+carries the context that it must leave, and stage 4 checks it. A refused
+write passes through the same stage-4 rule as every lock-state change, so it
+waits for older requests of its stream, and it writes nothing. Two faults
+are added: a refused write that still writes (5) and a refused write that
+does not wait (6). Fault lists are now kept per model.
+
+The results are listed below (Rumur, 4 threads). Every fault of both models
+is found on the patched model as on the release model.
+
+======================  ======================================  ======================================
+Model                   Release 1.0                             Patched
+======================  ======================================  ======================================
+``tdf_messages``        3,161,407 states, 37 s, no error        3,589,685 states, 48 s, no error
+``tdf_slice_pipeline``  8,077,060 states, 121 s, no error       unchanged, 126 s, no error
+======================  ======================================  ======================================
+
+The model checks a refusal only through the context it leaves, not through
+reason 13, and it folds ERROR, invalid and uncorrectable words into
+UNLOCKED, so the refusal of a ``LOCK_SET`` with reason 6 stays out. Fault 6
+is caught by the assertion inside the stage-4 rule itself. A running stream
+now needs two of the four transfers to be configured again, so without a
+reset only two transfers remain after it. With an ingress depth of one, a
+configuration packet never queues behind a waiting one.

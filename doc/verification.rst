@@ -432,3 +432,60 @@ Level          Lines              Branches           Bar
 Every counted line and branch is reached, so nothing is excluded and no
 pragma switches coverage off. Coverage shows only that the code ran. Whether
 a run notices a fault in it is measured by the mutants of section 8.
+
+10 ECO 1
+========
+
+Release 1.1 refuses a ``CTX_WRITE`` to a valid, readable context in
+CONFIG_LOCKED or RUN with reason 13 (Interface, section 4.2). Its bench is
+the release bench with ``eco/eco1/bench.patch`` applied in
+``build/eco1/src``, and ``designs/tdf_top_eco1.json`` names it. The
+reference model refuses such a write without changing the context or the
+armed context injection, keeps it a lock-state change, and uses an armed
+injection up on the next ``LOCK_SET`` that writes the context as well.
+Where a test needs a write to take effect on a running stream, it now
+unlocks the stream first: ``config_race`` (half of its mixed stress),
+``errors`` before kinds 4 and 5, and ``random`` half the time. The
+``backpressure`` and ``reset`` runs are unchanged and now see refusals.
+
+The six directed tests below run after ``config_race`` in the run with seed
+4, with a reset between tests, because the bench list holds twelve runs.
+Each checks every transfer against the model and against an exact reason.
+``scripts/eco/release_tests.sh`` runs each on the release 1.0 RTL and on the
+patched RTL (Verilator, seed 13), and fails unless each test fails on the
+first and passes on the second.
+
+===================  ===========================================================  =======  =======
+Test                 Case                                                         1.0      1.1
+===================  ===========================================================  =======  =======
+``locked_forward``   requests of the stream 0 to 2 cycles behind a refused        fail     pass
+                     write, which must see the old word, also with the write
+                     held behind a miss, and back to back
+``locked_inject``    kinds 4 and 5 stay armed across refused writes, and the      fail     pass
+                     next write that takes effect takes the error; kind 6 on a
+                     refused write gives reason 12
+``locked_repair``    a write over a RUN or CONFIG_LOCKED word with a double-bit   fail     pass
+                     error takes effect, and the next write is refused
+``unlock_write``     ``LOCK_SET`` to CONFIG_UNLOCKED, then a write 0 to 3 cycles  fail     pass
+                     later, which takes effect
+``locked_order``     a refused write behind waiting requests of its stream        fail     pass
+                     leaves after them, and no younger transfer requests a fill
+                     first
+``locked_states``    every valid bit, lock state and error, refused exactly when  fail     pass
+                     valid, readable and in state 1 or 2
+===================  ===========================================================  =======  =======
+
+With the patch all twelve runs pass (``signoff run --only lock,design,bench``
+on ``signoff/tdf_top_eco1.toml``, 3.7 s of simulation). Line and branch
+coverage stays at 615 of 615 and 272 of 272. The mutant check on the
+patched RTL catches 27 of 30 mutants of the whole draw (bar 26) and 19 of 20
+in control logic. The survivors lie in the SEC-DED decoder's syndrome, the
+slice round-robin grant, the slice replacement LFSR and a slice reset, none
+in the changed logic, and the draw placed no mutant in the refusal. Eight
+faulty copies of the patched RTL, made by hand outside the project, were
+each caught by the test meant for them: a refused word forwarded through
+both stages, stage 3 only or stage 2 only, the injection cleared by a
+refused write, the drain wait skipped, the double-bit error or the valid
+bit ignored, and a refusal in ERROR. Whether kind 5 stays armed across a
+refused write cannot be seen at the ports, because the single-bit error is
+corrected.

@@ -1,0 +1,94 @@
+==========================================
+E1 Functional ECO 1 on the Released Top
+==========================================
+
+1 Runs
+======
+
+Runs E1a and E1b are the stage ``flow/tdf_top/eco1.tcl`` (Implementation
+Plan, section 7.2) on the final database of release 1.0's top (top run R11,
+the flow variant ``eco``), in the work tree, at 8 threads. Each added the
+84 cells of the change and routed the 228 nets whose pins changed. Both
+were judged by ``signoff run`` on ``signoff/tdf_top_eco1.toml``; E1b was
+judged through a copy of that configuration that names its own results
+folder. The resynthesized patched RTL, the equivalence reference, has
+16,014 cells (release synthesis: 15,879).
+
+==========  ==========================================================
+Run         Script
+==========  ==========================================================
+E1a         commit ``f4a3ff4``'s change before review of its layout:
+            RVT AO21 at the centre of its pins in each tracker entry,
+            the injection flag tapped at its register
+E1b         commit ``c11056b``: SLVT AO21 at each entry's register, the
+            injection flag tapped at the copy that the forwarding reads
+==========  ==========================================================
+
+2 E1a
+=====
+
+The first netlist that signoff wrote from E1a could not be read, because
+each new cell had the name of the net it drove::
+
+    ERROR: Cannot add cell `\eco1_entry0_reason3' because a signal with the
+    same name was already created
+
+The cells were renamed ``eco1_cell_*`` in the database and in the script.
+The run then failed three checks:
+
+* slew at SS, 0.3665 ns on ``eco1_cell_error_n/A1`` and four more pins of
+  ``inject_arm[1]``'s output net, whose register is placed about 150 um
+  east of the stage-3 logic;
+* setup at SS, -6.2 ps at ``u_tracker.g_entry[47].reason_q[3]`` (two
+  endpoints, -8.7 ps in all), where the AO21 added 68 ps behind the
+  entry's own late allocation logic;
+* equivalence, 5,694 s: 22 registers reported as differing and 15 without
+  a partner, all of them the tracker's reason bit 3 or fed by it, and 571
+  points undecided in the SEC-DED cones (egress headers, stage-3 word,
+  header and context SRAM write data).
+
+The register report was a naming fault. The resynthesis names the 64
+reason bit 3 registers ``$_DFF_P_``, where the release has ``$_SDFF_PP0_``
+because their synchronous clear became a load, so the check paired them
+wrongly. ``scripts/eco/align_names.py`` now gives them their release names
+in the reference. The frozen items, the RTL comparison (592 of 14,403
+points on 20,000 random cycles, as in the release), routing, DRC, LVS, IR
+drop and power passed.
+
+The ECO's own timing session had shown the new paths 69 ps clear, because
+it read the release's parasitics on nets whose pins had changed. It now
+reads the functional SDC with its derates, which made no difference here,
+and sign-off is the judge.
+
+3 E1b
+=====
+
+E1b moved the tracker gates to their registers as SLVT cells and tapped the
+injection flag where the forwarding reads it, through its two buffers. The
+stage took 22 min 35 s, the detailed router going from 1,114 violations to
+0 in five iterations. Sign-off on its database (timing, frozen items,
+placement, routing, structure) passed, with the figures below.
+
+=============================  ==============  ==============
+Figure                         Release (R11)   E1b
+=============================  ==============  ==============
+Setup WNS at SS                +26.4 ps        +25.9 ps
+Hold WNS at FF                 +9.9 ps         +9.6 ps
+Slew, SS / FF                  0.2825 ns /     0.2825 ns /
+                               0.2487 ns       0.2487 ns
+Cells added                                    84
+Cells moved, removed, resized                  0, 0, 0
+Nets routed again                              564
+=============================  ==============  ==============
+
+The worst setup path now ends at ``u_context.stage4_reason[0]``, from
+``stage4_write`` through the forward select and the refusal. The 564 nets
+are the 228 of the change and 336 neighbours that the router moved around
+the new pins, so the plan's goal on nets routed again allows three times
+the change's nets.
+
+The own equivalence check (``scripts/eco/equiv.sh``) proved the ECO's
+netlist equal to the resynthesized patched RTL in 74 s: 10,528 outputs, the
+next states of all 4,065 registers among them. It passes the release pair
+and fails the release reference against the ECO's netlist, at
+``u_context.inject_arm[0]``.

@@ -28,10 +28,20 @@ table of its figures and the run that gave each. A figure marked "not
 measured" has no measurement in these runs.
 
 Partition run R6 and top run R11 both pass sign-off, and every own check
-passes on the pair. Nothing is open. Release 1.0 is commit ``a5f00dc``:
-``make signoff`` on a clean clone of it (run C4) rebuilt both levels with
-final netlists identical to those of R6 and R11, and ended with SIGNOFF PASS
-at both levels and every own check passing.
+passes on the pair. Release 1.0 is commit ``a5f00dc``: ``make signoff`` on
+a clean clone of it (run C4) rebuilt both levels with final netlists
+identical to those of R6 and R11, and ended with SIGNOFF PASS at both levels
+and every own check passing.
+
+Release 1.1 adds ECO 1 to the top: a ``CTX_WRITE`` to a locked or running
+stream is refused with reason 13 (Interface, section 4.2). The ECO adds 84
+cells to the top's final database and moves, removes and resizes none, and
+it keeps the ports, pins, pin order, outline and clock tree, so every figure
+of sections 2 to 7 holds for it. Its setup slack at SS is 0.5 ps lower and
+its hold slack at FF 0.3 ps lower than R11's (trial run E1b). ``make
+handoff`` writes the top's views from the ECO's database. Release 1.1 is not
+made yet: it waits for one clean ``make signoff`` that passes at the
+partition, the release top and the ECO's top.
 
 2 Outline and orientation
 =========================

@@ -6,7 +6,7 @@ LEVELS  := tdf_slice tdf_top
 SIGNOFF ?= signoff
 FLOW    := $(MAKE) -f flow/flow.mk
 
-.PHONY: all test ci function-checks flow-checks lint bench coverage mutants eco1-bench early place check-floorplan \
+.PHONY: all test ci function-checks flow-checks lint bench coverage mutants eco1-bench eco1-mutants early place check-floorplan \
         check-floorplan-selftest xcheck model synth views gds eco1 eco1-model picture signoff \
         handoff clean
 
@@ -28,7 +28,7 @@ test ci:
 	cat build/logs/flow_checks.log; \
 	exit $$status
 
-function-checks: bench coverage mutants xcheck eco1-bench
+function-checks: bench coverage mutants xcheck eco1-bench eco1-mutants
 
 flow-checks: early check-floorplan check-floorplan-selftest
 
@@ -50,11 +50,15 @@ mutants:
 	    --out build/signoff/$$level.mutants || exit 1; \
 	done
 
-# Bench of the patched copy of ECO 1, with its own configuration
+# Bench and mutants of the patched copy of ECO 1, with its own configuration
 eco1-bench:
 	$(FLOW) LEVEL=tdf_top eco1-sources
 	$(SIGNOFF) run signoff/tdf_top_eco1.toml --only lock,design,bench \
 	  --out build/signoff/tdf_top_eco1.function
+
+eco1-mutants: eco1-bench
+	$(SIGNOFF) run signoff/tdf_top_eco1.toml --only mutants \
+	  --out build/signoff/tdf_top_eco1.mutants
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -66,8 +66,12 @@ own self-tests              72
 ==========================  ==========  ==========
 
 The ECO stage (reference sessions, the ECO session and the final report and
-GDS steps) ran from 09:11 to 09:42, by its logs' times; ``stage_times.sh``
-does not list it yet. Its detailed route went from 778 markers to none in
+GDS steps) ran from 09:11 to 09:42, by its logs' times. The
+``stage_times.sh`` of this run did not list it. The script of commit
+``37c9134`` lists every stage, and on this run's logs it gives 68 s for the
+reference sessions, 1,653 s for the ECO session, 133 s for the final report
+and 8 s for the GDS, 1,862 s in all, and 10,303 s for the whole run against
+10,364 s of wall time. Its detailed route went from 778 markers to none in
 five passes, as in R11.
 
 5 Release and hand-off

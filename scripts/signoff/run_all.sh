@@ -48,6 +48,11 @@ verdict() {
 
 rm -f "$logs"/*.status
 
+# The chain list of the top, which both tops' scan simulations read, is
+# made once before they start side by side.
+$FLOW LEVEL=tdf_top "$PWD/build/flow/tdf_top/scan_chains.txt" > "$logs/scan-chains.tdf_top.log" 2>&1 \
+  || { cat "$logs/scan-chains.tdf_top.log"; exit 1; }
+
 # Simulations and the three signoff runs
 step tdf_slice    scan-sim      $FLOW LEVEL=tdf_slice scan-sim scan-sim-selftest
 step tdf_top      scan-sim      $FLOW LEVEL=tdf_top scan-sim scan-sim-selftest

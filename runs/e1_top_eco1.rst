@@ -87,8 +87,39 @@ are the 228 of the change and 336 neighbours that the router moved around
 the new pins, so the plan's goal on nets routed again allows three times
 the change's nets.
 
-The own equivalence check (``scripts/eco/equiv.sh``) proved the ECO's
-netlist equal to the resynthesized patched RTL in 74 s: 10,528 outputs, the
+A whole ``signoff run`` of ``signoff/tdf_top_eco1.toml`` on E1b, with
+``--record``, ended SIGNOFF FAIL with 29 checks passed and one failed,
+equivalence. The bench of the patched copy (15 items), gate simulation of
+the final netlist (24 items), coverage, mutants (27 of 30 and 19 of 20,
+1,025 s), the RTL comparison, DRC, LVS, IR drop, power (143.5 mW, as the
+release), the frozen items and the eight goals passed. Its figures are the
+rows of ``tdf_top_eco1`` in ``signoff.csv``.
+
+4 Equivalence
+=============
+
+With the register names aligned, the equivalence check pairs every register
+and finds no difference, and the macro inputs pass, but it leaves 133
+register next states undecided after 3,097 s::
+
+    ERROR equiv        5 of 6 items passed, 3097 s
+            error registers: 133 of 4065 registers' next states are
+            undecided: u_context.stage3_uncorrectable,
+            u_context.stage3_word[0], ...
+
+They are 64 egress header bits, 36 bits of the stage-3 context word, 19 skid
+header bits, 13 reason and reject bits and the stage-3 error flag, all behind
+the SEC-DED decoders. The release netlist and its own synthesis share their
+XOR trees, so the release top's check proved them in about a minute. The
+resynthesis of the patched RTL mapped the whole flattened top anew, and its
+XOR trees are associated differently, which the check's SAT sweeping does
+not decide. A resynthesis of the unchanged release RTL from another folder
+gives the release netlist byte for byte, so the difference comes from the
+change, through the mapper's global choices.
+
+The item stands in ``signoff/pending`` as a fault of the tool, and the own
+check stands in for it. ``scripts/eco/equiv.sh`` proved the ECO's netlist
+equal to the resynthesized patched RTL in 74 s: 10,528 outputs, the
 next states of all 4,065 registers among them. It passes the release pair
 and fails the release reference against the ECO's netlist, at
 ``u_context.inject_arm[0]``.

@@ -33,3 +33,20 @@ tdf_top,setup_slack_ns,0.008164
 tdf_top,synth_cells,15871
 tdf_top,timed_endpoints,19868
 tdf_top,wire_length_um,255406
+tdf_top_eco1,bench_cycles,2452
+tdf_top_eco1,bench_hit_headers_per_cycle,1
+tdf_top_eco1,bench_hit_latency_cycles,13
+tdf_top_eco1,bench_one_slice_headers_per_cycle,1
+tdf_top_eco1,bench_transfers_held_by_stalled_egress,72
+tdf_top_eco1,cell_area_um2,3318.45
+tdf_top_eco1,core_area_um2,62741.9
+tdf_top_eco1,die_area_um2,63831
+tdf_top_eco1,excepted_endpoints,0
+tdf_top_eco1,exceptions,2
+tdf_top_eco1,hold_slack_ns,0.009599
+tdf_top_eco1,period_ns,0.941
+tdf_top_eco1,power_mw,143.479
+tdf_top_eco1,setup_slack_ns,0.025933
+tdf_top_eco1,synth_cells,16006
+tdf_top_eco1,timed_endpoints,19868
+tdf_top_eco1,wire_length_um,256202

@@ -63,6 +63,43 @@ estimate, with `MISS_ENTRIES` at its maximum of 24.
 | `tdf_top` | 20,954 | 4 | run `R11` |
 | Whole filter | 101,838 | 16 | about 112,000 cells and 16 SRAMs estimated |
 
+## Release 1.1: ECO 1
+
+Release 1.1 refuses a `CTX_WRITE` whose stream context is valid, readable
+and in CONFIG_LOCKED or RUN, with the new reason 13 (Interface
+Specification, section 4.2); release 1.0 takes such a write. The change is
+made as an ECO on the released top, whose layout is frozen: the committed
+RTL, bench and flow scripts still rebuild release 1.0, the RTL, bench and
+model changes are patches in `eco/eco1` that `make` applies to a copy in
+`build/eco1/src`, and `flow/tdf_top/eco1.tcl` adds the 84 cells of the
+change to the final database of the top (Implementation Plan, section 7.2).
+The partition is not touched. `signoff/tdf_top_eco1.toml` judges the result
+against the top's locked limits, with the patched RTL for bench, RTL and
+mutants, the resynthesized patched RTL for equivalence, a `[frozen]` table
+against the release database and the plan's goals on the frozen figures.
+
+Trial run `E1b` (the ECO stage of commit `c11056b` on the work tree's
+release database, record `e1_top_eco1.rst`) gave the figures below by
+`signoff run`.
+
+| Figure | Release 1.0 (`R11`) | ECO 1 (`E1b`) | Goal |
+|---|---|---|---|
+| Setup WNS at SS | +26.4 ps | +25.9 ps | no violation |
+| Hold WNS at FF | +9.9 ps | +9.6 ps | no violation |
+| Slew at SS / FF | 0.2825 / 0.2487 ns | 0.2825 / 0.2487 ns | at most 0.32 ns |
+| Frozen: ports, clock tree, placement, pins, pin order, outline | | kept | kept |
+| Cells added / moved / removed / resized | | 84 / 0 / 0 / 0 | at most 92 / 0 / 0 / 0 |
+| Nets routed again | | 564 | at most 700 |
+
+The six directed tests of the change fail on the release 1.0 RTL and pass on
+the patched RTL, all twelve bench runs pass on the patched RTL, coverage
+stays at 100% of lines and branches, and the mutant check catches 27 of 30
+and 19 of 20 (Verification Plan, section 10). The message model passes with
+the new rule and finds all of its faults (Protocol Models, section 7). The
+own equivalence check (`scripts/eco/equiv.sh`, yosys and ABC) proves the
+ECO's netlist equal to the resynthesized patched RTL, register by register,
+in 74 s.
+
 ## Status
 
 Closed: the specification and plan, the protocol models, the RTL of both
@@ -70,38 +107,42 @@ levels at full size, the reference model and self-checking testbench, the
 constraints by mode, scan with all 20 chains shifting in the routed
 netlists, the revised floorplan (Implementation Plan, section 5, review
 findings R18 to R23), both levels routed to GDS with no router marker and no
-DRC error, and the ECO stage on the routed top (Implementation Plan, section
-7.1). `signoff run` ends SIGNOFF PASS on both levels: `tdf_slice` on run
-`R6` (29 passed) and `tdf_top` on run `R11` (31 passed, with its `[frozen]`
-table against the routed database of `R9`). Every own check passes on runs
-`R6` and `R11`, and `signoff/pending` is empty. The RTL is frozen at commit
+DRC error, the ECO stage on the routed top (Implementation Plan, section
+7.1), and release 1.0. The RTL of release 1.0 is frozen at commit
 `41aaa70`.
 
-The ECO closed the last two misses of run `R9`. Flat setup at SS had failed
-by 16.0 ps because the port budgets count from the mean clock arrival of all
-registers, and with the partitions linked in that mean lies 24 ps later than
-at the top alone. The ECO times the top against the stricter reference,
-moves an input buffer that the placer had pulled 72 um from its pin, and
-swaps and sizes cells on the paths. The slew at FF had failed on one 115-load
-net, which the ECO splits behind four buffers.
-
-The design is signed off. Release 1.0 is commit `a5f00dc` and run `C4`:
-`make signoff` on a clean clone of that commit, with an empty `build/`, took
-2 hours 53 minutes and ended with SIGNOFF PASS on both levels (`tdf_slice` 28
+Release 1.0 is signed off. It is commit `a5f00dc` and run `C4`: `make
+signoff` on a clean clone of that commit, with an empty `build/`, took 2
+hours 53 minutes and ended with SIGNOFF PASS on both levels (`tdf_slice` 28
 passed, `tdf_top` 30 passed; the lock check has nothing to compare in a
 clone that stands alone) and all 12 own checks and 7 own self-tests passing.
 `signoff run --release` on the databases of `C4` ends SIGNOFF PASS for
-`tdf_slice` (28 passed) and `tdf_top` (30 passed), and on the identical
-databases of the work tree, where the lock check compares too, `tdf_top`
-passes with 31. `make handoff` in the clone of `C4`, after its
-`make signoff`, wrote and read back every view of both levels. Later commits change only
-documents and records. Earlier clean runs: `C1` (commit `441830e`) repeated
-runs `R6` and `R8`, and `C3` (commit `42103ed`) rebuilt `R6` and `R9` and was
-stopped in the ECO stage that `a5f00dc` replaced.
+`tdf_slice` (28 passed) and `tdf_top` (30 passed). `make handoff` in the
+clone of `C4` wrote and read back every view of both levels. Earlier clean
+runs: `C1` (commit `441830e`) repeated runs `R6` and `R8`, and `C3` (commit
+`42103ed`) rebuilt `R6` and `R9` and was stopped in the ECO stage that
+`a5f00dc` replaced.
 
-`make handoff` wrote and read back every view of both levels from runs `R6`
-and `R11` in 7 minutes. The CI test, `.ci/run` on a clean clone of commit
-`e668a68` with an empty home folder, passed in 15 minutes.
+Open: release 1.1 is not made yet. It needs one `make signoff` from a clean
+checkout that gives SIGNOFF PASS on `tdf_slice`, `tdf_top` and
+`tdf_top_eco1` with every own check passing on the ECO's top, and that run
+has not been made on the current commit. The equivalence check of
+`signoff` leaves 133 register next states undecided on trial `E1b`, all in
+the SEC-DED decoder cones, which the resynthesis of the patched RTL mapped
+into other XOR trees than the release netlist has. That item stands in
+`signoff/pending` as a fault of the tool, and the own check
+`scripts/eco/equiv.sh` stands in for it: it proves the ECO's netlist equal
+to the resynthesized patched RTL in 74 s. With that row,
+`signoff/tdf_top_eco1.toml` can end SIGNOFF OPEN but not SIGNOFF PASS, and
+`signoff run --release` on it cannot pass, so release 1.1 will be made with
+the README saying so. A whole `signoff run` of that configuration on `E1b`
+passed 29 checks and failed that one (record `e1_top_eco1.rst`).
+
+The CI test, `.ci/run` on a clean clone with an empty home folder, now also
+runs the ECO's bench and mutants (`lock,design,bench` and `mutants` of
+`signoff/tdf_top_eco1.toml`); the ECO's coverage runs in `make signoff`
+only. A dry run of `.ci/run` on a clean clone of commit `041c605` passed
+in 10 minutes, before the ECO's mutants joined it. CI_STATUS
 
 ## Use
 
@@ -112,15 +153,19 @@ needed for the protocol models only.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants of both levels, the four-state check, the partition through global placement with its floorplan and scan chain checks, and the early constraint check of both levels |
+| `make test` | the CI test: lock, design, bench, coverage and mutants of both levels, lock, design, bench and mutants of ECO 1, the four-state check, and beside them the partition through global placement with its floorplan and scan chain checks and the early constraint check of both levels |
 | `make model` | builds and runs both Murphi models (outside CI) |
 | `make place` | the partition flow through placement |
 | `make -f flow/flow.mk LEVEL=tdf_top place` | the top flow through placement |
 | `make -f flow/flow.mk LEVEL=tdf_top eco` | the top flow to GDS with its ECO stage on the routed database |
-| `make gds` | both levels to GDS, with the partition's abstract and timing views, and the top's ECO stage |
-| `make signoff` | both levels rebuilt to GDS, the scan shift simulations, `signoff run` on each level and the own sign-off scripts |
+| `make gds` | both levels to GDS, with the partition's abstract and timing views, and the top's ECO stage (release 1.0) |
+| `make eco1` | release 1.0, then ECO 1: the patched copy, its resynthesis and `flow/tdf_top/eco1.tcl` on the final top |
+| `make eco1-model` | the message models of the patched copy |
+| `make signoff` | both levels and ECO 1 rebuilt, then side by side the scan shift simulations, the four-state checks, the ECO's release tests and own equivalence check, and `signoff run` on `tdf_slice`, `tdf_top` and `tdf_top_eco1`, then the own sign-off scripts on both tops (`scripts/signoff/run_all.sh`) |
 | `make -f scripts/signoff/signoff.mk own-checks` | the project's own sign-off scripts |
-| `make handoff` | after `make signoff`, the hand-off views of both levels into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |
+| `make handoff` | after `make signoff`, the hand-off views of the partition and of the top after ECO 1 into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |
+| `scripts/eco/release_tests.sh` | the directed tests of ECO 1 on the release 1.0 RTL, where each must fail, and on the patched RTL |
+| `scripts/eco/equiv.sh` | own register-matched equivalence of two top netlists (yosys and ABC) |
 | `make picture` | the picture above, from both final databases |
 | `scripts/stage_times.sh` | wall time of every flow stage and `make signoff` step |
 

@@ -9,7 +9,9 @@ FLOW_HOME    ?= /opt/orfs/flow
 # Every stage runs at this thread count, so that a run repeats exactly.
 override NUM_CORES := 8
 OPENROAD     ?= openroad
-# Own sessions end their logs with the line that ORFS writes for its steps.
+# The ECO 1 session ends its log with the line that ORFS writes for its
+# steps. The release 1.0 sessions keep their recipes, and stage_times.sh
+# times them by their logs' file times.
 SESSION_TIME := /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 
 WORK    ?= $(PROJECT_ROOT)/build/flow/$(LEVEL)
@@ -136,7 +138,7 @@ $(ECO_REPORTS)/reference.txt: $(RESULTS)/6_final.odb $(SLICE_ROUTED)/6_final.odb
 	      KIT_LIBERTY=$(FLOW_HOME)/platforms/asap7/lib/NLDM SEQ_LIBERTY=$(OWN_LIBERTY) \
 	      TOP_NETLIST=$(RESULTS)/6_final.v TOP_SPEF=$(RESULTS)/6_final.spef SLICE_VIEW=$$view \
 	      SLICE_NETLIST=$(SLICE_ROUTED)/6_final.v SLICE_SPEF=$(SLICE_ROUTED)/6_final.spef \
-	      $(SESSION_TIME) sta -no_init -no_splash -exit flow/tdf_top/eco_reference.tcl > $(ECO_LOGS)/reference_$${scope}_$$corner.log 2>&1 ) & \
+	      sta -no_init -no_splash -exit flow/tdf_top/eco_reference.tcl > $(ECO_LOGS)/reference_$${scope}_$$corner.log 2>&1 ) & \
 	  done; \
 	done; \
 	wait
@@ -150,7 +152,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_REPORTS)/reference.txt $(RESULTS)/6_final.odb
 	cd $(PROJECT_ROOT) && $(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_DONT_USE='$(DONT_USE_CTS)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_REFERENCE=$(ECO_REPORTS)/reference.txt \
-	  $(SESSION_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/tdf_top/eco.tcl \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/tdf_top/eco.tcl \
 	  > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep -E "^ECO |FLW-097" $(ECO_LOGS)/6_0_eco.log
 
@@ -348,7 +350,7 @@ views: final $(OBJECTS)/vars.tcl
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/READY
 	for corner in slow fast typical; do \
-	  $(CHECK_ENV) VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(SESSION_TIME) $(OPENROAD) -no_init -no_splash -exit \
+	  $(CHECK_ENV) VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit \
 	    $(PROJECT_ROOT)/flow/$(LEVEL)/views.tcl > $(VIEWS)/$(LEVEL)_$$corner.log 2>&1 \
 	    || { tail $(VIEWS)/$(LEVEL)_$$corner.log; exit 1; }; \
 	done

@@ -178,8 +178,10 @@ ECO1_REPORTS  := $(WORK)/reports/asap7/$(LEVEL)/eco1
 ECO1_LOGS     := $(WORK)/logs/asap7/$(LEVEL)/eco1
 ECO1_INPUTS   := $(wildcard $(PROJECT_ROOT)/eco/eco1/*.patch) $(PROJECT_ROOT)/scripts/eco/sources.sh \
                  $(shell cd $(PROJECT_ROOT) && find rtl tb tests model -type f 2>/dev/null | sed 's|^|$(PROJECT_ROOT)/|')
-ECO1_VERILOG  := $(sort $(wildcard $(ECO1_SRC)/rtl/top/*.v)) $(sort $(wildcard $(ECO1_SRC)/rtl/common/*.v)) \
-                 $(sort $(wildcard $(ECO1_SRC)/rtl/slice/*.v)) $(ECO1_SRC)/rtl/models/fakeram_256x128.v
+# The patched copy does not exist when make reads this file in a clean
+# build, so its file list is made by the recipe that synthesizes it.
+ECO1_VERILOG   = $$(ls $(ECO1_SRC)/rtl/top/*.v | sort | tr '\n' ' ') $$(ls $(ECO1_SRC)/rtl/common/*.v | sort | tr '\n' ' ') \
+                 $$(ls $(ECO1_SRC)/rtl/slice/*.v | sort | tr '\n' ' ') $(ECO1_SRC)/rtl/models/fakeram_256x128.v
 
 .PHONY: eco1-sources eco1-synth eco1
 
@@ -200,7 +202,7 @@ $(ECO1_SYNTH)/tdf_top.v: $(ECO1_SRC)/.applied $(WORK)/$(LEVEL).flow.sdc $(ECO_RE
 	rm -rf $(WORK)/results/asap7/$(LEVEL)/eco1_synth $(WORK)/logs/asap7/$(LEVEL)/eco1_synth \
 	  $(WORK)/objects/asap7/$(LEVEL)/eco1_synth $(WORK)/reports/asap7/$(LEVEL)/eco1_synth
 	mkdir -p $(ECO1_SYNTH)
-	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES='$(ECO1_VERILOG)' synth > $(ECO1_SYNTH)/synth.log 2>&1 \
+	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$(ECO1_VERILOG)" synth > $(ECO1_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
 	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/eco/align_names.py \
 	  $(WORK)/results/asap7/$(LEVEL)/eco1_synth/1_2_yosys.v $(ECO_RESULTS)/6_final.v $@

@@ -141,8 +141,9 @@ passed 29 checks and failed that one (record `e1_top_eco1.rst`).
 The CI test, `.ci/run` on a clean clone with an empty home folder, now also
 runs the ECO's bench and mutants (`lock,design,bench` and `mutants` of
 `signoff/tdf_top_eco1.toml`); the ECO's coverage runs in `make signoff`
-only. A dry run of `.ci/run` on a clean clone of commit `041c605` passed
-in 10 minutes, before the ECO's mutants joined it. CI_STATUS
+only. A dry run of `.ci/run` on a clean clone of commit `9b19cdd`, with an
+empty home folder, passed in 13 minutes, the ECO's mutants included; later
+commits change no step of it.
 
 ## Use
 

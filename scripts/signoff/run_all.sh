@@ -53,9 +53,11 @@ rm -f "$logs"/*.status
 $FLOW LEVEL=tdf_top "$PWD/build/flow/tdf_top/scan_chains.txt" > "$logs/scan-chains.tdf_top.log" 2>&1 \
   || { cat "$logs/scan-chains.tdf_top.log"; exit 1; }
 
-# Simulations and the three signoff runs
-step tdf_slice    scan-sim      $FLOW LEVEL=tdf_slice scan-sim scan-sim-selftest
-step tdf_top      scan-sim      $FLOW LEVEL=tdf_top scan-sim scan-sim-selftest
+# Simulations and the three signoff runs. make has built every level
+# before this script, so the scan simulations are started without their
+# flow prerequisites, which would otherwise be checked three times at once.
+step tdf_slice    scan-sim      $FLOW LEVEL=tdf_slice FINAL_STAGE= scan-sim scan-sim-selftest
+step tdf_top      scan-sim      $FLOW LEVEL=tdf_top FINAL_STAGE= scan-sim scan-sim-selftest
 step tdf_top_eco1 scan-sim      $FLOW LEVEL=tdf_top FINAL_STAGE= FINAL_RESULTS=$PWD/$ECO1_TOP \
                                   SCAN_DIR=scan_sim_eco1 scan-sim scan-sim-selftest
 step tdf_top      xcheck        scripts/xcheck.sh

@@ -19,3 +19,5 @@ tdf_slice,C4,final,3.1,0.0,4.7,0,0,6203,a5f00dc
 tdf_top,C4,eco,26.4,0.0,9.9,0,0,3311,a5f00dc
 tdf_top,E1a,eco1,-6.2,-8.7,9.9,0,0,3318,uncommitted
 tdf_top,E1b,eco1,25.9,0.0,9.6,0,,3318,c11056b
+tdf_slice,C5,final,,,,,,,37c9134
+tdf_top,C5,eco,,,,,,,37c9134

@@ -126,7 +126,13 @@ runs: `C1` (commit `441830e`) repeated runs `R6` and `R8`, and `C3` (commit
 Open: release 1.1 is not made yet. It needs one `make signoff` from a clean
 checkout that gives SIGNOFF PASS on `tdf_slice`, `tdf_top` and
 `tdf_top_eco1` with every own check passing on the ECO's top, and that run
-has not been made on the current commit. The equivalence check of
+has not been made on the current commit. Clean run `C5` (commit
+`37c9134`, record `c5_clean_signoff.rst`) rebuilt release 1.0 byte for
+byte in 2 hours and stopped at the ECO's resynthesis, whose file list was
+read before the patched copy existed; commit `0cf0592` mends that. A second
+`make` in a finished build starts the top afresh, because `make gds` writes
+the partition's views each time; results repeat, time does not. The
+equivalence check of
 `signoff` leaves 133 register next states undecided on trial `E1b`, all in
 the SEC-DED decoder cones, which the resynthesis of the patched RTL mapped
 into other XOR trees than the release netlist has. That item stands in

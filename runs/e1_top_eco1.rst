@@ -123,3 +123,32 @@ equal to the resynthesized patched RTL in 74 s: 10,528 outputs, the
 next states of all 4,065 registers among them. It passes the release pair
 and fails the release reference against the ECO's netlist, at
 ``u_context.inject_arm[0]``.
+
+5 Sign-off steps together
+=========================
+
+``scripts/signoff/run_all.sh`` of commit ``0951223``, the sign-off part of
+``make signoff``, ran in the work tree on partition run R6, top run R11 and
+ECO trial E1b, started at 21:37 beside a CI dry run. Its results are given
+below.
+
+==============================  =========  ============================================
+Step                            Wall (s)   Result
+==============================  =========  ============================================
+``signoff run tdf_slice``       955        SIGNOFF PASS, 29 passed
+``signoff run tdf_top``         1,703      SIGNOFF PASS, 31 passed
+``signoff run tdf_top_eco1``    3,755      SIGNOFF OPEN, 30 passed, equivalence open
+scan shift, three levels        1,949      pass, with the self-tests
+four-state check, two RTLs      4          pass
+ECO release tests               1,950      six tests fail on 1.0 and pass on 1.1
+own equivalence, self-test      322        pass
+own checks, both tops           151        12 of 12 pass on each
+own self-tests                  59         pass
+the three batches               3,965      wall time
+==============================  =========  ============================================
+
+The own checks on the ECO's top gave flat setup +3.1 ps at SS, hold +15.3 ps
+at SS and +4.7 ps at FF, skew 85.2 ps at SS and 49.5 ps at FF, SLVT 10.5%
+and hold cells 6.46% of the top's cell area. ``stage_times.sh`` failed in
+the work tree, as expected, because its logs were written at many times
+over two sessions; it is meant for a clean run.

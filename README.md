@@ -141,8 +141,14 @@ into other XOR trees than the release netlist has. That item stands in
 to the resynthesized patched RTL in 74 s. With that row,
 `signoff/tdf_top_eco1.toml` can end SIGNOFF OPEN but not SIGNOFF PASS, and
 `signoff run --release` on it cannot pass, so release 1.1 will be made with
-the README saying so. A whole `signoff run` of that configuration on `E1b`
-passed 29 checks and failed that one (record `e1_top_eco1.rst`).
+the README saying so. The sign-off steps of `make signoff`
+(`scripts/signoff/run_all.sh` of commit `0951223`) ran together in the work
+tree on `R6`, `R11` and `E1b` in 66 minutes: SIGNOFF PASS on `tdf_slice` (29
+passed) and `tdf_top` (31 passed), SIGNOFF OPEN on `tdf_top_eco1` (30
+passed, equivalence open), all 12 own checks on each top, the own
+self-tests, the scan shift of all three, the four-state checks, the ECO's
+release tests and the own equivalence check passing (record
+`e1_top_eco1.rst`, section 5).
 
 The CI test, `.ci/run` on a clean clone with an empty home folder, now also
 runs the ECO's bench and mutants (`lock,design,bench` and `mutants` of

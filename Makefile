@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 FLOW    := $(MAKE) -f flow/flow.mk
 
 .PHONY: all test ci function-checks flow-checks lint bench coverage mutants eco1-bench eco1-mutants early place check-floorplan \
-        check-floorplan-selftest xcheck model synth views gds eco1 eco1-model picture signoff \
+        check-floorplan-selftest xcheck model synth views gds eco1 eco1-model eco1-probe picture signoff \
         handoff clean
 
 all: place
@@ -127,6 +127,12 @@ eco1: gds
 eco1-model:
 	$(FLOW) LEVEL=tdf_top eco1-sources
 	$(MAKE) -C build/eco1/src/model model BUILD=$(CURDIR)/build/eco1/model
+
+# How far resyntheses of the top keep the release's logic in the cones that
+# the ECO configuration's equivalence check leaves undecided: a measure, not
+# a check (scripts/eco/resynth_probe.sh). Runs after make signoff.
+eco1-probe:
+	scripts/eco/resynth_probe.sh build/signoff/tdf_top_eco1/equiv/points.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off

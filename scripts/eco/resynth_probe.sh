@@ -23,6 +23,7 @@
 #   keep_names    the patch, with the port and register names of the release
 #   no_bit3       the patch without reason bit 3
 #   reason_only   release RTL and only the stage-3 reason code of the patch
+#   area_map      the patch, mapped by the ORFS area script (ABC_AREA=1)
 #
 # Needs the release top (make eco), the ECO top (make eco1) and the patched
 # copy (make eco1-sources). Writes build/eco1/probe/table.txt.
@@ -65,6 +66,7 @@ variant_sources() {
 # netlist (a renamed register back to its release name).
 variant_synth() {
   local name=$1 netlist_edit=$2 dir=$out/$1 files
+  shift 2
   files="$(ls "$dir"/src/rtl/top/*.v | sort | tr '\n' ' ') $(ls "$dir"/src/rtl/common/*.v | sort | tr '\n' ' ')"
   files="$files $(ls "$dir"/src/rtl/slice/*.v | sort | tr '\n' ' ') $dir/src/rtl/models/fakeram_256x128.v"
   mkdir -p "$dir/work"
@@ -72,7 +74,7 @@ variant_synth() {
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/tdf_top/config.mk" \
     PROJECT_ROOT="$root" WORK_HOME="$dir/work" NUM_CORES=1 \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' FLOW_VARIANT=probe \
-    VERILOG_FILES="$files" synth > "$dir/synth.log" 2>&1 || return 1
+    VERILOG_FILES="$files" "$@" synth > "$dir/synth.log" 2>&1 || return 1
   "${PYTHON_EXE:-python3}" scripts/eco/align_names.py "$dir/work/results/asap7/tdf_top/probe/1_2_yosys.v" \
     "$top/eco/6_final.v" "$dir/synth.v" > "$dir/align.log" 2>&1 || return 1
   [ -z "$netlist_edit" ] || sed -i -e "$netlist_edit" "$dir/synth.v"
@@ -91,7 +93,8 @@ variant_measure() {
 
 run_variant() {
   local name=$1 base=$2 context_edit=$3 top_edit=$4 netlist_edit=$5
-  { variant_sources "$name" "$base" "$context_edit" "$top_edit" && variant_synth "$name" "$netlist_edit"; } \
+  shift 5
+  { variant_sources "$name" "$base" "$context_edit" "$top_edit" && variant_synth "$name" "$netlist_edit" "$@"; } \
     || { printf '%-12s %-11s %s\n' "$name" "SYNTH ERROR" "see $out/$name" > "$out/$name/row.txt"; return; }
   variant_measure "$name" "$out/$name/synth.v" "$top/eco1/6_final.v"
 }
@@ -104,6 +107,7 @@ run_variant port_rename release \
   's/\.stage4_reason       (stage4_reason)/.stage4_reason_out   (stage4_reason)/' '' &
 run_variant unused_wire release \
   's/^  wire stage4_ready = ~stage4_valid | stage4_take;/  wire probe_unused = stage4_write;\n&/' '' '' &
+run_variant area_map patched '' '' '' ABC_AREA=1 &
 wait
 run_variant keep_port patched \
   's/output wire \[3:0\]    stage4_reason_out,/output wire [3:0]    stage4_reason,/;s/reg  \[2:0\]  stage4_reason;/reg  [2:0]  stage4_reason_r;/;s/stage4_write & stage4_reason\[0\];/stage4_write \& stage4_reason_r[0];/;s/assign stage4_reason_out = {stage4_refused, stage4_reason};/assign stage4_reason = {stage4_refused, stage4_reason_r};/;s/    stage4_reason       <= reason_code\[2:0\];/    stage4_reason_r     <= reason_code[2:0];/' \
@@ -121,7 +125,7 @@ wait
 {
   echo "# scripts/eco/resynth_probe.sh: twin share in the cones of $(wc -l < "$registers") registers"
   echo "# variant    equiv.sh    share of the ECO top's cone nodes with a twin"
-  for name in release eco1 port_rename unused_wire keep_port keep_names no_bit3 reason_only; do
+  for name in release eco1 port_rename unused_wire keep_port keep_names no_bit3 reason_only area_map; do
     cat "$out/$name/row.txt" 2>/dev/null || printf '%-12s %s\n' "$name" "NO ROW"
   done
 } | tee "$out/table.txt"

@@ -152,3 +152,67 @@ at SS and +4.7 ps at FF, skew 85.2 ps at SS and 49.5 ps at FF, SLVT 10.5%
 and hold cells 6.46% of the top's cell area. ``stage_times.sh`` failed in
 the work tree, as expected, because its logs were written at many times
 over two sessions; it is meant for a clean run.
+
+6 Further attempts at the equivalence item
+==========================================
+
+Two more attempts were made on the 133 undecided next states, each judged
+by ``signoff run --only equiv`` on E1b's database through a copy of
+``signoff/tdf_top_eco1.toml`` that differed in the one key named below;
+the table of this section is ``make eco1-probe`` at commit ``fa12150`` on the work tree;
+attempt 2 ran at commit ``e544e95`` and attempt 3 at ``9707e7f``, both beside
+clean run C6. Neither copy is committed.
+
+===  ==========================================  ========  ==================
+No.  Attempt                                     Time (s)  Undecided
+===  ==========================================  ========  ==================
+1    names aligned (section 4; ``patience = 8``)  3,097     133 of 4,065
+2    ``patience = 24``                           2,813     133, the same list
+3    ``files.synth`` of a patch form that keeps  2,617     133, the same list
+     the release's port and register names
+===  ==========================================  ========  ==================
+
+Attempt 2 asked whether the check decides the points with more time. Its
+log shows the same two rounds of SAT sweeping as attempt 1, at conflict
+limits of 1,000 and then 50,000, so ``patience`` raises the time-outs but not
+the effort per point, and the points stay undecided.
+
+Attempt 3 asked whether the remapping comes from the names that the patch
+changes. ``scripts/eco/resynth_probe.sh`` (``make eco1-probe``) synthesizes
+variants of the top's RTL as the top flow does and gives, for each, the
+share of the ECO top's logic in the 133 cones that has a functional twin in
+the variant's netlist (``scripts/eco/twin_share.py``: equal signatures over
+256 random patterns). The release pair, which the check proves at once,
+shares 96.8%::
+
+    # scripts/eco/resynth_probe.sh: twin share in the cones of 133 registers
+    # variant    equiv.sh    share of the ECO top's cone nodes with a twin
+    release      EQUIV PASS  4076 of 4209 nodes have a twin (96.8 %)
+    eco1         EQUIV PASS  1678 of 4210 nodes have a twin (39.9 %)
+    port_rename  EQUIV FAIL  1559 of 4210 nodes have a twin (37.0 %)
+    unused_wire  EQUIV FAIL  4074 of 4210 nodes have a twin (96.8 %)
+    keep_port    EQUIV PASS  1678 of 4210 nodes have a twin (39.9 %)
+    keep_names   EQUIV PASS  1678 of 4210 nodes have a twin (39.9 %)
+    no_bit3      EQUIV FAIL  1476 of 4210 nodes have a twin (35.1 %)
+    reason_only  EQUIV FAIL  1586 of 4210 nodes have a twin (37.7 %)
+    area_map     EQUIV FAIL  1286 of 4210 nodes have a twin (30.5 %)
+
+``port_rename``, ``unused_wire`` and ``reason_only`` are the release RTL with
+one edit: the stage-4 reason port renamed as the patch renames it, an unused
+wire, and only the patch's stage-3 reason code. ``no_bit3`` is the patch
+without reason bit 3; ``keep_port`` and ``keep_names`` are the patch written
+to keep the release's port name, and its port and register names. The
+variants that are not the change fail ``equiv.sh`` against the ECO's top,
+as they must. An unused wire leaves the mapping as it was, but any change of
+the flat top's logic, and even a port rename alone, maps the SEC-DED XOR
+trees anew: the flow's ABC script chooses its structure over the whole
+flattened top at once, so a change anywhere can move its choices anywhere. The
+``keep_names`` netlist, attempt 3's reference, left the same 133 points.
+The area-oriented mapping of the patched RTL (``area_map``, ``ABC_AREA=1``)
+shares 30.5%, and the own check's ``&cec`` did not decide it within
+its 900 s time-out, so a lower share does make the proof harder.
+
+No resynthesis of the patched RTL by this flow keeps the release's XOR
+trees, and the check's effort per point is fixed, so the item stays in
+``signoff/pending`` with the reason starting 'tool:', at 133 undecided next
+states, and ``scripts/eco/equiv.sh`` stands in for it.

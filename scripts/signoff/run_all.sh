@@ -67,6 +67,13 @@ step tdf_top_eco1 own-equiv     scripts/eco/equiv.sh build/eco1/synth/tdf_top.v 
 step tdf_top_eco1 equiv-selftest scripts/eco/equiv.sh --selftest build/eco1/synth/tdf_top.v $ECO1_TOP/6_final.v \
                                   build/eco1/equiv_selftest
 step tdf_slice    signoff-run   $SIGNOFF run signoff/tdf_slice.toml --out build/signoff/tdf_slice
+partition_run=$!
+
+# The tops' levels check needs the partition's own run to have judged its
+# GDS, and the tops' power counts each slice copy with that run's power, so
+# the tops are judged after the partition's run has ended. Judged beside it
+# in a clean build, they fail levels and count no slice power.
+wait $partition_run
 step tdf_top      signoff-run   $SIGNOFF run signoff/tdf_top.toml --out build/signoff/tdf_top
 step tdf_top_eco1 signoff-run   $SIGNOFF run signoff/tdf_top_eco1.toml --out build/signoff/tdf_top_eco1
 batch batch-1

@@ -158,19 +158,19 @@ over two sessions; it is meant for a clean run.
 
 Two more attempts were made on the 133 undecided next states, each judged
 by ``signoff run --only equiv`` on E1b's database through a copy of
-``signoff/tdf_top_eco1.toml`` that differed in the one key named below;
-the table of this section is ``make eco1-probe`` at commit ``fa12150`` on the work tree;
-attempt 2 ran at commit ``e544e95`` and attempt 3 at ``9707e7f``, both beside
-clean run C6. Neither copy is committed.
+``signoff/tdf_top_eco1.toml`` that differed in the one key named below.
+Attempt 2 ran at commit ``e544e95`` and attempt 3 at ``9707e7f``, both beside
+clean run C6, and neither copy is committed. The table of this section is
+``make eco1-probe`` at commit ``fa12150`` in the work tree.
 
-===  ==========================================  ========  ==================
-No.  Attempt                                     Time (s)  Undecided
-===  ==========================================  ========  ==================
-1    names aligned (section 4; ``patience = 8``)  3,097     133 of 4,065
-2    ``patience = 24``                           2,813     133, the same list
-3    ``files.synth`` of a patch form that keeps  2,617     133, the same list
+===  =============================================  ========  ==================
+No.  Attempt                                        Time (s)  Undecided
+===  =============================================  ========  ==================
+1    names aligned (section 4; ``patience = 8``)    3,097     133 of 4,065
+2    ``patience = 24``                              2,813     133, the same list
+3    ``files.synth`` of a patch form that keeps     2,617     133, the same list
      the release's port and register names
-===  ==========================================  ========  ==================
+===  =============================================  ========  ==================
 
 Attempt 2 asked whether the check decides the points with more time. Its
 log shows the same two rounds of SAT sweeping as attempt 1, at conflict

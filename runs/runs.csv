@@ -21,3 +21,6 @@ tdf_top,E1a,eco1,-6.2,-8.7,9.9,0,0,3318,uncommitted
 tdf_top,E1b,eco1,25.9,0.0,9.6,0,,3318,c11056b
 tdf_slice,C5,final,,,,,,,37c9134
 tdf_top,C5,eco,,,,,,,37c9134
+tdf_slice,C6,final,3.1,0.0,4.7,0,0,6203,e544e95
+tdf_top,C6,eco,26.4,0.0,9.9,0,0,3311,e544e95
+tdf_top,C6,eco1,25.9,0.0,9.6,0,0,3318,e544e95

@@ -43,6 +43,7 @@ C3          ``r10_top_eco.rst``            clean clone at ``42103ed``, stopped i
 C4          ``c4_clean_signoff.rst``       ``make signoff`` from a clean clone at ``a5f00dc``, release 1.0
 E1a, E1b    ``e1_top_eco1.rst``            functional ECO 1 on the released top, trials
 C5          ``c5_clean_signoff.rst``       clean clone at ``37c9134``, stopped at the ECO's resynthesis
+C6          ``c6_clean_signoff.rst``       ``make signoff`` from a clean clone at ``e544e95``, with ECO 1
 \-          ``tap_spread_hold_share.rst``  tap spread and hold-buffer share of the last runs
 ==========  =============================  =========================================================
 

@@ -19,7 +19,9 @@ and tracker SRAMs and cells (ochre), and the H-tree trunk and legs (red).
 
 ## Targets and results
 
-Release 1.0 is commit `a5f00dc`. `make signoff` on a clean clone of that
+Release 1.1, release 1.0 with functional ECO 1, is not made yet (see
+Release 1.1 and Status below); the table gives release 1.0. Release 1.0 is
+commit `a5f00dc`. `make signoff` on a clean clone of that
 commit (run `C4`, record `c4_clean_signoff.rst`) rebuilt both levels, the
 top's ECO stage included, and gave SIGNOFF PASS on `tdf_slice` and `tdf_top`
 with every own check passing; its final netlists are identical, byte for
@@ -80,9 +82,11 @@ against the release database and the plan's goals on the frozen figures.
 
 Trial run `E1b` (the ECO stage of commit `c11056b` on the work tree's
 release database, record `e1_top_eco1.rst`) gave the figures below by
-`signoff run`.
+`signoff run`. Clean run `C6` (commit `e544e95`) rebuilt the same ECO
+netlist, byte for byte, and its `signoff run --release` repeated every
+figure (record `c6_clean_signoff.rst`, section 5).
 
-| Figure | Release 1.0 (`R11`) | ECO 1 (`E1b`) | Goal |
+| Figure | Release 1.0 (`R11`, `C4`, `C6`) | ECO 1 (`E1b`, `C6`) | Goal |
 |---|---|---|---|
 | Setup WNS at SS | +26.4 ps | +25.9 ps | no violation |
 | Hold WNS at FF | +9.9 ps | +9.6 ps | no violation |
@@ -123,39 +127,56 @@ runs: `C1` (commit `441830e`) repeated runs `R6` and `R8`, and `C3` (commit
 `42103ed`) rebuilt `R6` and `R9` and was stopped in the ECO stage that
 `a5f00dc` replaced.
 
-Open: release 1.1 is not made yet. It needs one `make signoff` from a clean
-checkout that gives SIGNOFF PASS on `tdf_slice`, `tdf_top` and
-`tdf_top_eco1` with every own check passing on the ECO's top, and that run
-has not been made on the current commit. Clean run `C5` (commit
-`37c9134`, record `c5_clean_signoff.rst`) rebuilt release 1.0 byte for
-byte in 2 hours and stopped at the ECO's resynthesis, whose file list was
-read before the patched copy existed; commit `0cf0592` mends that. A second
-`make` in a finished build starts the top afresh, because `make gds` writes
-the partition's views each time; results repeat, time does not. The
-equivalence check of
-`signoff` leaves 133 register next states undecided on trial `E1b`, all in
-the SEC-DED decoder cones, which the resynthesis of the patched RTL mapped
-into other XOR trees than the release netlist has. That item stands in
-`signoff/pending` as a fault of the tool, and the own check
-`scripts/eco/equiv.sh` stands in for it: it proves the ECO's netlist equal
-to the resynthesized patched RTL in 74 s. With that row,
-`signoff/tdf_top_eco1.toml` can end SIGNOFF OPEN but not SIGNOFF PASS, and
-`signoff run --release` on it cannot pass, so release 1.1 will be made with
-the README saying so. The sign-off steps of `make signoff`
-(`scripts/signoff/run_all.sh` of commit `0951223`) ran together in the work
-tree on `R6`, `R11` and `E1b` in 66 minutes: SIGNOFF PASS on `tdf_slice` (29
-passed) and `tdf_top` (31 passed), SIGNOFF OPEN on `tdf_top_eco1` (30
+Open: release 1.1 is not made, and no commit is tagged `release-1.1`.
+Clean run `C6` (`make signoff` on a clean clone of `e544e95`, record
+`c6_clean_signoff.rst`) rebuilt release 1.0 byte for byte and ECO 1
+identical to trial `E1b` in 2 hours 32 minutes, but its sign-off script
+judged the tops beside the partition, so in the clean build `tdf_top`
+failed its `levels` check (no partition run had judged the GDS yet) and its
+`record` check (38.7 mW, the four slices uncounted, against 143.5 mW).
+The work-tree runs had passed only because an older partition run was in
+`build/signoff`. Commit `7ae0472` judges the tops after the partition. On
+C6's databases the fixed script gave SIGNOFF PASS on `tdf_slice` (28
+passed) and `tdf_top` (30 passed), SIGNOFF OPEN on `tdf_top_eco1` (29
 passed, equivalence open), all 12 own checks on each top, the own
-self-tests, the scan shift of all three, the four-state checks, the ECO's
-release tests and the own equivalence check passing (record
-`e1_top_eco1.rst`, section 5).
+self-tests, the scan shift of all three netlists, the four-state checks,
+the ECO's release tests and the own equivalence check passing. `signoff
+run --release` on C6's databases ended SIGNOFF PASS on `tdf_slice` (28
+passed) and `tdf_top` (30 passed) and SIGNOFF FAIL on `tdf_top_eco1` (29
+passed; the open equivalence item, which a release run does not accept),
+and `make handoff` in the clone wrote and read back every view of the
+partition and of the ECO's top in 446 s. Release 1.1 needs one clean `make
+signoff` of `7ae0472` or later, about three and a half hours; start it at
+the beginning of a session. C6's first sign-off batch
+was spoiled by three `--release` runs started beside it, which took all the
+memory (record, section 2); run `--release` only after the batch.
+
+The equivalence check of `signoff` leaves 133 register next states of the
+ECO configuration undecided, all in the SEC-DED decoder cones. Three
+attempts left the same 133: register names aligned (3,097 s), `patience =
+24` (2,813 s; the check's conflict limits stay at 1,000 and 50,000), and a
+resynthesis of a patch form that keeps the release's port and register
+names (2,617 s). `make eco1-probe` shows the cause: any change of the flat
+top, even a port rename, makes the flow's ABC mapping choose other XOR
+trees than the release netlist has, and only 39.9% of the ECO top's logic
+in those cones has a functional twin in the resynthesis, against 96.8% for
+the release pair (record `e1_top_eco1.rst`, section 6). The item stands in
+`signoff/pending` with a reason starting 'tool:', and the own check
+`scripts/eco/equiv.sh` stands in for it: it proves the ECO's netlist equal
+to the resynthesized patched RTL, register by register, in 74 s. With that
+row, `tdf_top_eco1` ends SIGNOFF OPEN, not SIGNOFF PASS, and `signoff run
+--release` on it cannot pass, so release 1.1, when made, goes on with this
+item open. A second `make` in a finished build starts the top afresh,
+because `make gds` writes the partition's views each time; results repeat,
+time does not.
 
 The CI test, `.ci/run` on a clean clone with an empty home folder, now also
 runs the ECO's bench and mutants (`lock,design,bench` and `mutants` of
 `signoff/tdf_top_eco1.toml`); the ECO's coverage runs in `make signoff`
-only. A dry run of `.ci/run` on a clean clone of commit `9b19cdd`, with an
-empty home folder, passed in 13 minutes, the ECO's mutants included; later
-commits change no step of it.
+only. A dry run of `.ci/run` on a clean clone of commit `7ae0472`, with an
+empty home folder, passed in 13 minutes, the ECO's mutants included, beside
+a `signoff run` of the ECO configuration; later commits change no step of
+it.
 
 ## Use
 
@@ -174,7 +195,8 @@ needed for the protocol models only.
 | `make gds` | both levels to GDS, with the partition's abstract and timing views, and the top's ECO stage (release 1.0) |
 | `make eco1` | release 1.0, then ECO 1: the patched copy, its resynthesis and `flow/tdf_top/eco1.tcl` on the final top |
 | `make eco1-model` | the message models of the patched copy |
-| `make signoff` | both levels and ECO 1 rebuilt, then side by side the scan shift simulations, the four-state checks, the ECO's release tests and own equivalence check, and `signoff run` on `tdf_slice`, `tdf_top` and `tdf_top_eco1`, then the own sign-off scripts on both tops (`scripts/signoff/run_all.sh`) |
+| `make eco1-probe` | after `make signoff`, how much of the logic that the ECO configuration's equivalence check leaves undecided has a functional twin in resyntheses of variants of the RTL (`scripts/eco/resynth_probe.sh`; a measure, not a check) |
+| `make signoff` | both levels and ECO 1 rebuilt, then side by side the scan shift simulations, the four-state checks, the ECO's release tests and own equivalence check, and `signoff run` on `tdf_slice` and, once that has ended, on `tdf_top` and `tdf_top_eco1`, then the own sign-off scripts on both tops (`scripts/signoff/run_all.sh`) |
 | `make -f scripts/signoff/signoff.mk own-checks` | the project's own sign-off scripts |
 | `make handoff` | after `make signoff`, the hand-off views of the partition and of the top after ECO 1 into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |
 | `scripts/eco/release_tests.sh` | the directed tests of ECO 1 on the release 1.0 RTL, where each must fail, and on the patched RTL |

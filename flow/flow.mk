@@ -346,18 +346,30 @@ scan-sim-selftest: $(FINAL_STAGE) $(WORK)/scan_chains.txt
 # ----------------------------------------------------------------------------
 
 # One session for each corner, so that each Liberty view carries its own
-# corner's delays. The abstract is written in the slow session. READY marks
-# a complete set for the top.
+# corner's delays. The abstract is written in the slow session. READY holds
+# the SHA-256 sums of the sessions' inputs and of the views they wrote: while
+# both still match, the views are kept as they are, so that a second make
+# leaves the top's databases alone (a rewritten abstract is newer than the
+# top's synthesized database, which then starts the top again). The early
+# views of scripts/partition_views.sh change the sums and so are replaced.
+VIEW_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(OBJECTS)/vars.tcl \
+               $(PROJECT_ROOT)/flow/$(LEVEL)/views.tcl $(SDC)
+VIEW_OUTPUTS = $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib \
+               $(VIEWS)/$(LEVEL)_typical.lib
 views: final $(OBJECTS)/vars.tcl
 	mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/READY
-	for corner in slow fast typical; do \
-	  $(CHECK_ENV) VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit \
-	    $(PROJECT_ROOT)/flow/$(LEVEL)/views.tcl > $(VIEWS)/$(LEVEL)_$$corner.log 2>&1 \
-	    || { tail $(VIEWS)/$(LEVEL)_$$corner.log; exit 1; }; \
-	done
-	ls -l $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib $(VIEWS)/$(LEVEL)_typical.lib
-	touch $(VIEWS)/READY
+	if [ -f $(VIEWS)/READY ] && sha256sum $(VIEW_INPUTS) $(VIEW_OUTPUTS) 2>/dev/null | cmp -s - $(VIEWS)/READY; then \
+	  echo "Views of $(LEVEL) match their inputs: kept"; \
+	else \
+	  rm -f $(VIEWS)/READY; \
+	  for corner in slow fast typical; do \
+	    $(CHECK_ENV) VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit \
+	      $(PROJECT_ROOT)/flow/$(LEVEL)/views.tcl > $(VIEWS)/$(LEVEL)_$$corner.log 2>&1 \
+	      || { tail $(VIEWS)/$(LEVEL)_$$corner.log; exit 1; }; \
+	  done; \
+	  ls -l $(VIEW_OUTPUTS) && sha256sum $(VIEW_INPUTS) $(VIEW_OUTPUTS) > $(VIEWS)/READY.new \
+	    && mv $(VIEWS)/READY.new $(VIEWS)/READY; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Reports

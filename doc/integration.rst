@@ -39,12 +39,14 @@ cells to the top's final database and moves, removes and resizes none, and
 it keeps the ports, pins, pin order, outline and clock tree, so every figure
 of sections 2 to 7 holds for it. Its setup slack at SS is 0.5 ps lower and
 its hold slack at FF 0.3 ps lower than R11's (trial run E1b). ``make
-handoff`` writes the top's views from the ECO's database; in the clone of
-clean run C6, whose ECO netlist is E1b's byte for byte, it wrote and read
-back every view of the partition and of the ECO's top. Release 1.1 is not
-made yet: it waits for one clean ``make signoff`` of commit ``7ae0472`` or
-later that passes at the partition and the release top and leaves only the
-equivalence item open at the ECO's top (README, Status).
+handoff`` writes the top's views from the ECO's database. Release 1.1 is
+commit ``efa17ef``: ``make signoff`` on a clean clone of it (run C7) rebuilt
+release 1.0 and ECO 1 with netlists identical to R6's, R11's and E1b's,
+passed at the partition and the release 1.0 top, left only the equivalence
+item open at the ECO's top (README, Status), and passed every own check on
+the ECO's top. ``make handoff`` in that clone wrote and read back every view
+of the partition and of the ECO's top, each Liberty view in a session of its
+own corner.
 
 2 Outline and orientation
 =========================

@@ -24,3 +24,6 @@ tdf_top,C5,eco,,,,,,,37c9134
 tdf_slice,C6,final,3.1,0.0,4.7,0,0,6203,e544e95
 tdf_top,C6,eco,26.4,0.0,9.9,0,0,3311,e544e95
 tdf_top,C6,eco1,25.9,0.0,9.6,0,0,3318,e544e95
+tdf_slice,C7,final,3.1,0.0,4.7,0,0,6203,efa17ef
+tdf_top,C7,eco,26.4,0.0,9.9,0,0,3311,efa17ef
+tdf_top,C7,eco1,25.9,0.0,9.6,0,0,3318,efa17ef

@@ -12,58 +12,62 @@ The whole design has 16 SRAMs.
 
 ![Routed filter](runs/tdf_filter.png)
 
-The picture shows the routed filter (partition run `R6`, top run `R11`): the
-die outline, the four partitions with their tag arrays and data banks (dark
-green) and cells (blue), the lower pair mirrored, the spine with its context
-and tracker SRAMs and cells (ochre), and the H-tree trunk and legs (red).
+The picture shows the routed filter of release 1.1 (clean run `C7`, the
+partition and the top after ECO 1): the die outline, the four partitions
+with their tag arrays and data banks (dark green) and cells (blue), the
+lower pair mirrored, the spine with its context and tracker SRAMs and cells
+(ochre), and the H-tree trunk and legs (red).
 
 ## Targets and results
 
-Release 1.1, release 1.0 with functional ECO 1, is not made yet (see
-Release 1.1 and Status below); the table gives release 1.0. Release 1.0 is
-commit `a5f00dc`. `make signoff` on a clean clone of that
-commit (run `C4`, record `c4_clean_signoff.rst`) rebuilt both levels, the
-top's ECO stage included, and gave SIGNOFF PASS on `tdf_slice` and `tdf_top`
-with every own check passing; its final netlists are identical, byte for
-byte, to those of partition run `R6` (commit `51ae0ae`) and top run `R11`
-(the ECO stage of `a5f00dc` on top run `R9`), so every figure below is that
-of `C4`. Records `r6_slice_route.rst`, `r9_top_route.rst`, `r10_top_eco.rst`
-and `c4_clean_signoff.rst` are in [runs/](runs/runs.rst), one row a run in
+Release 1.1 is commit `efa17ef`, tagged `release-1.1`: release 1.0 with
+functional ECO 1 on its routed top (see Release 1.1 below). `make signoff`
+on a clean clone of that commit (run `C7`, record
+[c7_clean_signoff.rst](runs/c7_clean_signoff.rst)) rebuilt release 1.0 and
+ECO 1 in 3 hours 38 minutes and gave SIGNOFF PASS on `tdf_slice` (28
+passed) and `tdf_top` (30 passed), SIGNOFF OPEN on the ECO configuration
+`tdf_top_eco1` (29 passed; only the equivalence item is open, as a tool
+item, see Status), and all 12 own checks passing on each top. Release 1.0
+is commit `a5f00dc` (clean run `C4`), tagged `release-1.0`. C7's
+final netlists of the partition and of the release 1.0 top are identical,
+byte for byte, to those of `C4` and of runs `R6` and `R11`, and its ECO 1
+netlist to trial `E1b`'s, so the release 1.0 column below is `C4`'s and
+`C7`'s alike. Records are in [runs/](runs/runs.rst), one row a run in
 [runs/runs.csv](runs/runs.csv). Figures marked as estimates rest on the
 SRAMs' typical-only models.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput, hits spread across slices | 1 header per cycle | 1.000 | bench `workload`, both levels |
-| Throughput, burst to one slice | 1 header per cycle | 1.000 | bench `burst` |
-| Hit latency without contention | at most 14 cycles | 13 | bench `workload` |
-| Line and branch coverage | 90% | 100% / 100%, both levels | `signoff` coverage |
-| Setup at SS / hold at FF, partition, routed | no violation | +3.1 / +4.7 ps | `signoff`, run `R6` |
-| Setup at SS / hold at FF, top, routed | no violation | +26.4 / +9.9 ps | `signoff`, run `R11` |
-| Flat timing across both levels, SS / FF | no violation | setup +3.1 / +197.4 ps, hold +14.7 / +4.7 ps | own check, runs `R6` and `R11` |
-| Slew, top | at most 0.32 ns | 0.2825 ns at SS, 0.2487 ns at FF | `signoff`, run `R11` |
-| Clock slew | at most 60 ps | 33.4 ps partition, 42.5 ps top | `signoff`, runs `R6` and `R11` |
-| Static IR drop, partition / top | 1.0% / 2.0% (3% in all) | 0.61% / 1.41% (estimates) | `signoff`, runs `R6` and `R11` |
-| Insertion delay | at most 600 ps | 421.7 ps | own check |
-| Skew across the domain | at most 100 ps | 84.6 ps at SS, 49.4 ps at FF | own check |
-| H-tree tap spread at SS | at most 15 ps | 1.0 ps (0.9 ps at FF) | own check, [record](runs/tap_spread_hold_share.rst) |
-| Hold buffers, share of cell area, partition / top | under 10% | 6.62% / 6.48% | own check |
-| SLVT cells, partition / top | at most 35% | 16.2% / 10.2% | own check |
-| Routing and DRC, partition / top | no marker | 0 / 0 router markers, 0 / 0 DRC | `signoff`, runs `R6` and `R11` |
-| Partition outline | about 3:2, 52% start | 123.984 x 84.78 um, aspect 1.46, 52.0% | own check, run `R6` |
-| Die | at most 64,500 um2 | 269.568 x 236.79 um, 63,831 um2 | `signoff` goal, run `R11` |
-| Channel between partitions | at most 12 um | 10.80 um | own check |
-| Scan shift, 20 chains | every bit | pass, 2,098 cycles | own simulation, runs `R6` and `R11` |
+| Target | Limit | Release 1.1 (`C7`) | Release 1.0 (`C4`, `C7`) | Source |
+|---|---|---|---|---|
+| Throughput, hits spread across slices | 1 header per cycle | 1.000 | 1.000 | bench `workload`, both levels |
+| Throughput, burst to one slice | 1 header per cycle | 1.000 | 1.000 | bench `burst` |
+| Hit latency without contention | at most 14 cycles | 13 | 13 | bench `workload` |
+| Line and branch coverage | 90% | 100% / 100%, both levels | 100% / 100%, both levels | `signoff` coverage |
+| Setup at SS / hold at FF, partition, routed | no violation | +3.1 / +4.7 ps | +3.1 / +4.7 ps | `signoff` |
+| Setup at SS / hold at FF, top, routed | no violation | +25.9 / +9.6 ps | +26.4 / +9.9 ps | `signoff` |
+| Flat timing across both levels, SS / FF | no violation | setup +3.1 / +196.9 ps, hold +15.3 / +4.7 ps | setup +3.1 / +197.4 ps, hold +14.7 / +4.7 ps | own check |
+| Slew, top | at most 0.32 ns | 0.2825 ns at SS, 0.2487 ns at FF | the same | `signoff` |
+| Clock slew | at most 60 ps | 33.4 ps partition, 42.5 ps top | the same | `signoff` |
+| Static IR drop, partition / top | 1.0% / 2.0% (3% in all) | 0.61% / 1.41% (estimates) | the same | `signoff` |
+| Insertion delay | at most 600 ps | 421.7 ps | 421.7 ps | own check |
+| Skew across the domain | at most 100 ps | 85.2 ps at SS, 49.5 ps at FF | 84.6 ps at SS, 49.4 ps at FF | own check |
+| H-tree tap spread at SS | at most 15 ps | 1.0 ps (0.9 ps at FF) | the same | own check, [record](runs/tap_spread_hold_share.rst) |
+| Hold buffers, share of cell area, partition / top | under 10% | 6.62% / 6.46% | 6.62% / 6.48% | own check |
+| SLVT cells, partition / top | at most 35% | 16.2% / 10.5% | 16.2% / 10.2% | own check |
+| Routing and DRC, partition / top | no marker | 0 / 0 router markers, 0 / 0 DRC | the same | `signoff` |
+| Partition outline | about 3:2, 52% start | 123.984 x 84.78 um, aspect 1.46, 52.0% | the same | own check, run `R6` |
+| Die | at most 64,500 um2 | 269.568 x 236.79 um, 63,831 um2 | the same | `signoff` goal |
+| Channel between partitions | at most 12 um | 10.80 um | 10.80 um | own check |
+| Scan shift, 20 chains | every bit | pass, 2,098 cycles | pass, 2,098 cycles | own simulation |
 
 The measured size of the design is given below, against the specification's
 estimate, with `MISS_ENTRIES` at its maximum of 24.
 
-| Level | Placed cells | SRAMs | Source |
-|---|---|---|---|
-| `tdf_slice`, one copy | 20,221 | 3 | run `R6` |
-| `tdf_slice`, four copies | 80,884 | 12 | run `R6` |
-| `tdf_top` | 20,954 | 4 | run `R11` |
-| Whole filter | 101,838 | 16 | about 112,000 cells and 16 SRAMs estimated |
+| Level | Placed cells, release 1.1 | Release 1.0 | SRAMs | Source |
+|---|---|---|---|---|
+| `tdf_slice`, one copy | 20,221 | 20,221 | 3 | run `C7` (`R6`) |
+| `tdf_slice`, four copies | 80,884 | 80,884 | 12 | run `C7` (`R6`) |
+| `tdf_top` | 21,038 | 20,954 | 4 | run `C7` (`E1b`, `R11`) |
+| Whole filter | 101,922 | 101,838 | 16 | about 112,000 cells and 16 SRAMs estimated |
 
 ## Release 1.1: ECO 1
 
@@ -79,14 +83,10 @@ The partition is not touched. `signoff/tdf_top_eco1.toml` judges the result
 against the top's locked limits, with the patched RTL for bench, RTL and
 mutants, the resynthesized patched RTL for equivalence, a `[frozen]` table
 against the release database and the plan's goals on the frozen figures.
+The figures below are `signoff run` of `C7`; trial `E1b` (record
+`e1_top_eco1.rst`) and clean run `C6` gave the same.
 
-Trial run `E1b` (the ECO stage of commit `c11056b` on the work tree's
-release database, record `e1_top_eco1.rst`) gave the figures below by
-`signoff run`. Clean run `C6` (commit `e544e95`) rebuilt the same ECO
-netlist, byte for byte, and its `signoff run --release` repeated every
-figure (record `c6_clean_signoff.rst`, section 5).
-
-| Figure | Release 1.0 (`R11`, `C4`, `C6`) | ECO 1 (`E1b`, `C6`) | Goal |
+| Figure | Release 1.0 (`C4`, `C7`) | Release 1.1 (`C7`) | Goal |
 |---|---|---|---|
 | Setup WNS at SS | +26.4 ps | +25.9 ps | no violation |
 | Hold WNS at FF | +9.9 ps | +9.6 ps | no violation |
@@ -96,13 +96,22 @@ figure (record `c6_clean_signoff.rst`, section 5).
 | Nets routed again | | 564 | at most 700 |
 
 The six directed tests of the change fail on the release 1.0 RTL and pass on
-the patched RTL, all twelve bench runs pass on the patched RTL, coverage
-stays at 100% of lines and branches, and the mutant check catches 27 of 30
-and 19 of 20 (Verification Plan, section 10). The message model passes with
-the new rule and finds all of its faults (Protocol Models, section 7). The
-own equivalence check (`scripts/eco/equiv.sh`, yosys and ABC) proves the
-ECO's netlist equal to the resynthesized patched RTL, register by register,
-in 74 s.
+the patched RTL (in `C7` as in every run since they were written), all
+twelve bench runs pass on the patched RTL, coverage stays at 100% of lines
+and branches, and the mutant check catches 27 of 30 and 19 of 20 (Verification
+Plan, section 10). The message model passes with the new rule and finds all
+of its faults (Protocol Models, section 7). The own equivalence check
+(`scripts/eco/equiv.sh`, yosys and ABC) proves the ECO's netlist equal to
+the resynthesized patched RTL, register by register, in 48 s of proof in
+`C7`.
+
+`signoff run --release` on C7's databases ends SIGNOFF PASS on `tdf_slice`
+(28 passed) and `tdf_top` (30 passed). On `tdf_top_eco1` it ends SIGNOFF
+FAIL with 29 passed, failed only on the open equivalence item, which a
+release run does not accept (2,848 s).
+`make handoff` in the clone of `C7` wrote and read back every view of the
+partition and of the top after ECO 1 (GDS, LEF, Liberty and SPEF at three
+corners, SDC of both modes) in 531 s.
 
 ## Status
 
@@ -112,71 +121,49 @@ constraints by mode, scan with all 20 chains shifting in the routed
 netlists, the revised floorplan (Implementation Plan, section 5, review
 findings R18 to R23), both levels routed to GDS with no router marker and no
 DRC error, the ECO stage on the routed top (Implementation Plan, section
-7.1), and release 1.0. The RTL of release 1.0 is frozen at commit
-`41aaa70`.
+7.1), release 1.0 (commit `a5f00dc`, run `C4`), functional ECO 1 and
+release 1.1 (commit `efa17ef`, run `C7`). The RTL of release 1.0 is frozen
+at commit `41aaa70`; release 1.1 changes it only through the patches in
+`eco/eco1`.
 
-Release 1.0 is signed off. It is commit `a5f00dc` and run `C4`: `make
-signoff` on a clean clone of that commit, with an empty `build/`, took 2
-hours 53 minutes and ended with SIGNOFF PASS on both levels (`tdf_slice` 28
-passed, `tdf_top` 30 passed; the lock check has nothing to compare in a
-clone that stands alone) and all 12 own checks and 7 own self-tests passing.
-`signoff run --release` on the databases of `C4` ends SIGNOFF PASS for
-`tdf_slice` (28 passed) and `tdf_top` (30 passed). `make handoff` in the
-clone of `C4` wrote and read back every view of both levels. Earlier clean
-runs: `C1` (commit `441830e`) repeated runs `R6` and `R8`, and `C3` (commit
-`42103ed`) rebuilt `R6` and `R9` and was stopped in the ECO stage that
-`a5f00dc` replaced.
+Open:
 
-Open: release 1.1 is not made, and no commit is tagged `release-1.1`.
-Clean run `C6` (`make signoff` on a clean clone of `e544e95`, record
-`c6_clean_signoff.rst`) rebuilt release 1.0 byte for byte and ECO 1
-identical to trial `E1b` in 2 hours 32 minutes, but its sign-off script
-judged the tops beside the partition, so in the clean build `tdf_top`
-failed its `levels` check (no partition run had judged the GDS yet) and its
-`record` check (38.7 mW, the four slices uncounted, against 143.5 mW).
-The work-tree runs had passed only because an older partition run was in
-`build/signoff`. Commit `7ae0472` judges the tops after the partition. On
-C6's databases the fixed script gave SIGNOFF PASS on `tdf_slice` (28
-passed) and `tdf_top` (30 passed), SIGNOFF OPEN on `tdf_top_eco1` (29
-passed, equivalence open), all 12 own checks on each top, the own
-self-tests, the scan shift of all three netlists, the four-state checks,
-the ECO's release tests and the own equivalence check passing. `signoff
-run --release` on C6's databases ended SIGNOFF PASS on `tdf_slice` (28
-passed) and `tdf_top` (30 passed) and SIGNOFF FAIL on `tdf_top_eco1` (29
-passed; the open equivalence item, which a release run does not accept),
-and `make handoff` in the clone wrote and read back every view of the
-partition and of the ECO's top in 446 s. Release 1.1 needs one clean `make
-signoff` of `7ae0472` or later, about three and a half hours; start it at
-the beginning of a session. C6's first sign-off batch
-was spoiled by three `--release` runs started beside it, which took all the
-memory (record, section 2); run `--release` only after the batch.
+- **The ECO configuration's equivalence item.** The equivalence check of
+  `signoff` leaves 133 of 4,065 register next states of `tdf_top_eco1`
+  undecided, all in the SEC-DED decoder cones. Three attempts left the same
+  133: register names aligned (3,097 s), `patience = 24` (2,813 s; the
+  check's conflict limits stay at 1,000 and 50,000), and a resynthesis of a
+  patch form that keeps the release's port and register names (2,617 s).
+  `C7` tried it again with `signoff` 1.6d and left the same 133 (3,592 s).
+  `make eco1-probe` shows the cause: any change of the flat top, even a
+  port rename, makes the flow's ABC mapping choose other XOR trees than the
+  release netlist has, and only 39.9% of the ECO top's logic in those cones
+  has a functional twin in the resynthesis, against 96.8% for the release
+  pair (record `e1_top_eco1.rst`, section 6). The item stands in
+  `signoff/pending` with a reason starting 'tool:', and the own check
+  `scripts/eco/equiv.sh` stands in for it. With that row, `tdf_top_eco1`
+  ends SIGNOFF OPEN, not SIGNOFF PASS, and `signoff run --release` on it
+  cannot pass: release 1.1 is made with this item open.
+- **Weaknesses.** The sign-off part of `make signoff` needs the machine's
+  memory to itself: in clean run `C6` three `--release` runs started beside
+  it took all 47 GB and the kernel ended a `signoff run` (record
+  `c6_clean_signoff.rst`, section 2). The message model checks a refusal
+  only through the context it leaves (Protocol Models, section 7). Whether
+  an injection of kind 5 stays armed across a refused write cannot be seen
+  at the ports (Verification Plan, section 10).
 
-The equivalence check of `signoff` leaves 133 register next states of the
-ECO configuration undecided, all in the SEC-DED decoder cones. Three
-attempts left the same 133: register names aligned (3,097 s), `patience =
-24` (2,813 s; the check's conflict limits stay at 1,000 and 50,000), and a
-resynthesis of a patch form that keeps the release's port and register
-names (2,617 s). `make eco1-probe` shows the cause: any change of the flat
-top, even a port rename, makes the flow's ABC mapping choose other XOR
-trees than the release netlist has, and only 39.9% of the ECO top's logic
-in those cones has a functional twin in the resynthesis, against 96.8% for
-the release pair (record `e1_top_eco1.rst`, section 6). The item stands in
-`signoff/pending` with a reason starting 'tool:', and the own check
-`scripts/eco/equiv.sh` stands in for it: it proves the ECO's netlist equal
-to the resynthesized patched RTL, register by register, in 74 s. With that
-row, `tdf_top_eco1` ends SIGNOFF OPEN, not SIGNOFF PASS, and `signoff run
---release` on it cannot pass, so release 1.1, when made, goes on with this
-item open. A second `make` in a finished build starts the top afresh,
-because `make gds` writes the partition's views each time; results repeat,
-time does not.
+Since release 1.1, commit `3cc83d9` keeps the partition's views while their
+inputs and outputs match (SHA-256 sums in `build/views/READY`), so that a
+second `make` in a finished build no longer starts the top afresh; tried on
+the build of `C6`. It changes only whether the views are written again.
 
-The CI test, `.ci/run` on a clean clone with an empty home folder, now also
+The CI test, `.ci/run` on a clean clone with an empty home folder, also
 runs the ECO's bench and mutants (`lock,design,bench` and `mutants` of
 `signoff/tdf_top_eco1.toml`); the ECO's coverage runs in `make signoff`
-only. A dry run of `.ci/run` on a clean clone of commit `7ae0472`, with an
-empty home folder, passed in 13 minutes, the ECO's mutants included, beside
-a `signoff run` of the ECO configuration; later commits change no step of
-it.
+only. A dry run of `.ci/run` on a clean clone of commit `3cc83d9`, with an
+empty home folder, passed in 15 minutes, the ECO's mutants included, beside
+the ECO configuration's `--release` run and `make handoff` of `C7`; later
+commits change only documents.
 
 ## Use
 
@@ -201,7 +188,7 @@ needed for the protocol models only.
 | `make handoff` | after `make signoff`, the hand-off views of the partition and of the top after ECO 1 into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |
 | `scripts/eco/release_tests.sh` | the directed tests of ECO 1 on the release 1.0 RTL, where each must fail, and on the patched RTL |
 | `scripts/eco/equiv.sh` | own register-matched equivalence of two top netlists (yosys and ABC) |
-| `make picture` | the picture above, from both final databases |
+| `make picture` | a picture like the one above, from the final databases of the partition and of the release 1.0 top; the one above was drawn with `PICTURE_TOP=build/flow/tdf_top/results/asap7/tdf_top/eco1/6_final.odb`, the top after ECO 1 |
 | `scripts/stage_times.sh` | wall time of every flow stage and `make signoff` step |
 
 ## Documents

@@ -160,9 +160,10 @@ the build of `C6`. It changes only whether the views are written again.
 The CI test, `.ci/run` on a clean clone with an empty home folder, also
 runs the ECO's bench and mutants (`lock,design,bench` and `mutants` of
 `signoff/tdf_top_eco1.toml`); the ECO's coverage runs in `make signoff`
-only. A dry run of `.ci/run` on a clean clone of commit `3cc83d9`, with an
-empty home folder, passed in 15 minutes, the ECO's mutants included, beside
-the ECO configuration's `--release` run and `make handoff` of `C7`; later
+only. A dry run of `.ci/run` on a clean clone of commit `e534fb6`, with an
+empty home folder, passed in 12 minutes 40 seconds, the ECO's mutants
+included, alone on the machine (and one of `3cc83d9` in 15 minutes, beside
+the ECO configuration's `--release` run and `make handoff` of `C7`); later
 commits change only documents.
 
 ## Use

@@ -6,17 +6,16 @@ LEVELS  := tdf_slice tdf_top
 SIGNOFF ?= signoff
 FLOW    := $(MAKE) -f flow/flow.mk
 
-.PHONY: all test ci function-checks flow-checks lint bench coverage mutants eco1-bench eco1-mutants early place check-floorplan \
-        check-floorplan-selftest xcheck model synth views gds eco1 eco1-model eco1-probe picture signoff \
-        handoff clean
+.PHONY: all test ci function-checks flow-checks lint bench coverage mutants early place check-floorplan \
+        check-floorplan-selftest xcheck model synth views gds picture signoff handoff clean
 
 all: place
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The test command of the README: function checks of both levels and of the
-# ECO 1 copy, the constraints of both levels before routing, and the
+# The test command of the README: function checks of both levels, the
+# constraints of both levels before routing, and the
 # partition through global placement with its floorplan check. The flow
 # checks run beside the function checks, and their output follows at the end.
 test ci:
@@ -28,7 +27,7 @@ test ci:
 	cat build/logs/flow_checks.log; \
 	exit $$status
 
-function-checks: bench coverage mutants xcheck eco1-bench eco1-mutants
+function-checks: bench coverage mutants xcheck
 
 flow-checks: early check-floorplan check-floorplan-selftest
 
@@ -49,16 +48,6 @@ mutants:
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants \
 	    --out build/signoff/$$level.mutants || exit 1; \
 	done
-
-# Bench and mutants of the patched copy of ECO 1, with its own configuration
-eco1-bench:
-	$(FLOW) LEVEL=tdf_top eco1-sources
-	$(SIGNOFF) run signoff/tdf_top_eco1.toml --only lock,design,bench \
-	  --out build/signoff/tdf_top_eco1.function
-
-eco1-mutants: eco1-bench
-	$(SIGNOFF) run signoff/tdf_top_eco1.toml --only mutants \
-	  --out build/signoff/tdf_top_eco1.mutants
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -116,33 +105,14 @@ picture:
 	$(or $(PYTHON_EXE),python3) scripts/filter_picture.py $(PICTURE_DIR)/shapes.txt runs/tdf_filter.png
 
 # ----------------------------------------------------------------------------
-# Functional ECO 1
-# ----------------------------------------------------------------------------
-# Release 1.0 is rebuilt from the committed sources, and ECO 1 is made on
-# its final top (flow/tdf_top/eco1.tcl), with the RTL, bench and model
-# patches of eco/eco1 applied to a copy in build/eco1/src.
-eco1: gds
-	$(FLOW) LEVEL=tdf_top eco1
-
-eco1-model:
-	$(FLOW) LEVEL=tdf_top eco1-sources
-	$(MAKE) -C build/eco1/src/model model BUILD=$(CURDIR)/build/eco1/model
-
-# How far resyntheses of the top keep the release's logic in the cones that
-# the ECO configuration's equivalence check leaves undecided: a measure, not
-# a check (scripts/eco/resynth_probe.sh). Runs after make signoff.
-eco1-probe:
-	scripts/eco/resynth_probe.sh build/signoff/tdf_top_eco1/equiv/points.txt
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is rebuilt from the checkout, ECO 1 included, then judged by
+# Every level is rebuilt from the checkout, then judged by
 # the signoff command and the own checks (scripts/signoff/run_all.sh, which
 # runs independent steps side by side and fails at the end if any failed).
 # scripts/stage_times.sh adds the flow stages from their logs to the timed
 # steps.
-signoff: eco1
+signoff: gds
 	status=0; \
 	scripts/signoff/run_all.sh || status=1; \
 	scripts/stage_times.sh || status=1; \
@@ -151,14 +121,13 @@ signoff: eco1
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# Views of the partition and of the top after ECO 1 into build/handoff, from
-# the final databases that make signoff leaves. SLICE_RESULTS and
-# TOP_RESULTS name other results folders (the release 1.0 top is in the
-# flow variant eco).
-TOP_RESULTS ?= build/flow/tdf_top/results/asap7/tdf_top/eco1
+# Views of the partition and of the top into build/handoff, from the final
+# databases that make signoff leaves. SLICE_RESULTS and TOP_RESULTS name
+# other results folders.
+TOP_RESULTS ?= build/flow/tdf_top/results/asap7/tdf_top/eco
 
 handoff:
 	$(MAKE) -f scripts/handoff/handoff.mk handoff TOP_RESULTS=$(TOP_RESULTS)
 
 clean:
-	rm -rf build/flow build/signoff build/views build/own build/own_eco1 build/eco1 build/logs
+	rm -rf build/flow build/signoff build/views build/own build/logs

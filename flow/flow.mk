@@ -9,10 +9,6 @@ FLOW_HOME    ?= /opt/orfs/flow
 # Every stage runs at this thread count, so that a run repeats exactly.
 override NUM_CORES := 8
 OPENROAD     ?= openroad
-# The ECO 1 session ends its log with the line that ORFS writes for its
-# steps. The release 1.0 sessions keep their recipes, and stage_times.sh
-# times them by their logs' file times.
-SESSION_TIME := /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 
 WORK    ?= $(PROJECT_ROOT)/build/flow/$(LEVEL)
 RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
@@ -161,72 +157,6 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	test -s $(ECO_RESULTS)/6_final.gds
-
-# ----------------------------------------------------------------------------
-# Functional ECO 1 on the released top
-# ----------------------------------------------------------------------------
-
-# The release 1.0 sources stay as committed. eco/eco1 holds the RTL, bench
-# and model patches, applied to a copy in build/eco1/src, whose RTL is
-# synthesized again as the top flow synthesizes it (the reference for
-# equivalence). flow/tdf_top/eco1.tcl then adds the gates of the change to
-# the final database of the top's eco variant, as the flow variant eco1.
-ECO1_SRC      := $(PROJECT_ROOT)/build/eco1/src
-ECO1_SYNTH    := $(PROJECT_ROOT)/build/eco1/synth
-ECO1_RESULTS  := $(WORK)/results/asap7/$(LEVEL)/eco1
-ECO1_REPORTS  := $(WORK)/reports/asap7/$(LEVEL)/eco1
-ECO1_LOGS     := $(WORK)/logs/asap7/$(LEVEL)/eco1
-ECO1_INPUTS   := $(wildcard $(PROJECT_ROOT)/eco/eco1/*.patch) $(PROJECT_ROOT)/scripts/eco/sources.sh \
-                 $(shell cd $(PROJECT_ROOT) && find rtl tb tests model -type f 2>/dev/null | sed 's|^|$(PROJECT_ROOT)/|')
-# The patched copy does not exist when make reads this file in a clean
-# build, so its file list is made by the recipe that synthesizes it.
-ECO1_VERILOG   = $$(ls $(ECO1_SRC)/rtl/top/*.v | sort | tr '\n' ' ') $$(ls $(ECO1_SRC)/rtl/common/*.v | sort | tr '\n' ' ') \
-                 $$(ls $(ECO1_SRC)/rtl/slice/*.v | sort | tr '\n' ' ') $(ECO1_SRC)/rtl/models/fakeram_256x128.v
-
-.PHONY: eco1-sources eco1-synth eco1
-
-eco1-sources: $(ECO1_SRC)/.applied
-
-$(ECO1_SRC)/.applied: $(ECO1_INPUTS)
-	cd $(PROJECT_ROOT) && scripts/eco/sources.sh eco1
-	touch $@
-
-# The variant's synthesis is started afresh, because ORFS judges its steps
-# by date and the patched copy is remade whole. Registers whose flop type
-# the change alters (the tracker's reason bit 3 lost its synchronous clear)
-# take their release names, so that equivalence pairs them by name.
-eco1-synth: $(ECO1_SYNTH)/tdf_top.v
-
-$(ECO1_SYNTH)/tdf_top.v: $(ECO1_SRC)/.applied $(WORK)/$(LEVEL).flow.sdc $(ECO_RESULTS)/6_final.v \
-                         $(PROJECT_ROOT)/scripts/eco/align_names.py
-	rm -rf $(WORK)/results/asap7/$(LEVEL)/eco1_synth $(WORK)/logs/asap7/$(LEVEL)/eco1_synth \
-	  $(WORK)/objects/asap7/$(LEVEL)/eco1_synth $(WORK)/reports/asap7/$(LEVEL)/eco1_synth
-	mkdir -p $(ECO1_SYNTH)
-	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$(ECO1_VERILOG)" synth > $(ECO1_SYNTH)/synth.log 2>&1 \
-	  || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
-	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/eco/align_names.py \
-	  $(WORK)/results/asap7/$(LEVEL)/eco1_synth/1_2_yosys.v $(ECO_RESULTS)/6_final.v $@
-	grep -E "Chip area|cells$$" $(WORK)/reports/asap7/$(LEVEL)/eco1_synth/synth_stat.txt | tail -2
-
-ECO1_START   := $(ECO_RESULTS)/6_final.odb
-ECO1_SCRIPTS := $(PROJECT_ROOT)/flow/tdf_top/eco1.tcl $(PROJECT_ROOT)/flow/tdf_top/global_route.tcl $(COMMON)/load.tcl
-
-eco1: eco eco1-synth
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk LEVEL=$(LEVEL) $(ECO1_RESULTS)/6_final.odb
-
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START) $(ECO1_SCRIPTS) $(OBJECTS)/vars.tcl
-	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
-	cd $(PROJECT_ROOT) && $(CHECK_ENV) FLOW_HOME=$(FLOW_HOME) ECO1_START=$(ECO1_START) \
-	  ECO1_SPEF=$(ECO_RESULTS)/6_final.spef ECO1_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO1_RESULTS=$(ECO1_RESULTS) ECO1_REPORTS=$(ECO1_REPORTS) \
-	  $(SESSION_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/tdf_top/eco1.tcl \
-	  > $(ECO1_LOGS)/6_0_eco1.log 2>&1 || { tail -20 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
-	grep -E "^ECO1 |FLW-(0997|1001|1004|1009|1011)" $(ECO1_LOGS)/6_0_eco1.log
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
-	$(ORFS_LATE) FLOW_VARIANT=eco1 do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
-	test -s $(ECO1_RESULTS)/6_final.gds
 
 clean-floorplan:
 	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish

@@ -10,7 +10,9 @@ THREADS    ?= 4
 TIME_LIMIT ?= 300
 
 MODELS := tdf_messages tdf_slice_pipeline
-FAULTS := 1 2 3 4
+
+FAULTS_tdf_messages       := 1 2 3 4 5 6
+FAULTS_tdf_slice_pipeline := 1 2 3 4
 
 RUMUR_FLAGS = --threads $(THREADS) --set-capacity 1000000000 --pack-state off \
               --colour off
@@ -24,7 +26,7 @@ deadlock = $(if $(findstring tdf_slice_pipeline,$(notdir $(1))),stuttering,stuck
 
 model: $(MODELS:%=$(BUILD)/%.pass)
 
-faults: $(foreach m,$(MODELS),$(FAULTS:%=$(BUILD)/$(m)_fault%.fail))
+faults: $(foreach m,$(MODELS),$(FAULTS_$(m):%=$(BUILD)/$(m)_fault%.fail))
 
 tools:
 	@command -v $(RUMUR) >/dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
@@ -44,7 +46,7 @@ $(BUILD)/$(1)_fault$(2).m: $(MODEL_DIR)/$(1).m
 	grep -q '^  FAULT: *$(2);' $$@
 endef
 
-$(foreach m,$(MODELS),$(foreach f,$(FAULTS),$(eval $(call fault_source,$(m),$(f)))))
+$(foreach m,$(MODELS),$(foreach f,$(FAULTS_$(m)),$(eval $(call fault_source,$(m),$(f)))))
 
 $(BUILD)/%.c: $(BUILD)/%.m | tools
 	$(RUMUR) --quiet $(RUMUR_FLAGS) --deadlock-detection $(call deadlock,$@) --output $@ $<

@@ -102,34 +102,13 @@ for name in 6_0_eco 6_report 6_1_merge; do
   stage tdf_top eco "$name" missing "$logs/eco/$name.log"
 done
 
-# Functional ECO 1
-# The eco1 stages belong to make signoff once flow/tdf_top/eco1.tcl is in the
-# checkout. Before that they show as not run and are left out. After it, a
-# single missing log fails, and so does an eco1 that was not run at all.
-if [ ! -f "$root/flow/tdf_top/eco1.tcl" ]; then
-  absent="not run"
-elif [ -f "$build/eco1/synth/synth.log" ] || compgen -G "$logs/eco1/*.log" > /dev/null; then
-  absent=missing
-else
-  absent="not run"
-  status=1
-fi
-recipe_end=0
-stage tdf_top eco1 synth "$absent" "$build/eco1/synth/synth.log"
-for name in 6_0_eco1 6_report 6_1_merge; do
-  stage tdf_top eco1 "$name" "$absent" "$logs/eco1/$name.log"
-done
-
 # Steps of scripts/signoff/run_all.sh
 # Lines read LEVEL STEP SECONDS s [STATUS]. The steps of a batch run side by
 # side, so each step is listed and the batches' wall times are added.
 steps=$build/stage_times.txt
 timed=$(awk '$3 ~ /^[0-9]+$/ {print $1 ":" $2, $3}' "$steps" 2> /dev/null)
-expected="tdf_slice:scan-sim tdf_top:scan-sim tdf_top_eco1:scan-sim tdf_top:xcheck
-  tdf_top_eco1:xcheck tdf_top_eco1:release-tests tdf_top_eco1:own-equiv tdf_top_eco1:equiv-selftest
-  tdf_slice:signoff-run tdf_top:signoff-run
-  tdf_top_eco1:signoff-run wall:batch-1 tdf_top:own-checks tdf_top_eco1:own-checks wall:batch-2
-  both:own-selftests wall:batch-3"
+expected="tdf_slice:scan-sim tdf_top:scan-sim tdf_top:xcheck tdf_slice:signoff-run
+  tdf_top:signoff-run wall:batch-1 tdf_top:own-checks wall:batch-2 both:own-selftests wall:batch-3"
 for step in $expected; do
   seconds=$(echo "$timed" | awk -v step="$step" '$1 == step {s = $2} END {print s}')
   if [ -z "$seconds" ]; then

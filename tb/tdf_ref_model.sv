@@ -34,6 +34,7 @@ package tdf_ref_pkg;
   localparam int REASON_PERMISSION = 10;
   localparam int REASON_FILL       = 11;
   localparam int REASON_TRACKER    = 12;
+  localparam int REASON_LOCKED     = 13;
 
   // ==========================================================================
   // Header fields
@@ -140,7 +141,7 @@ package tdf_ref_pkg;
     bit [63:0] table_seed;
     bit        error_lines_on;
     int        error_line_modulus;
-    bit        arm_context_error;
+    bit [2:0]  arm_context_kind;
     bit        arm_header_error;
     int        next_position;
     string     fault;
@@ -163,7 +164,7 @@ package tdf_ref_pkg;
       end
       pending.delete();
       staged_entry.delete();
-      arm_context_error = 1'b0;
+      arm_context_kind = 3'd0;
       arm_header_error = 1'b0;
     endfunction
 
@@ -269,6 +270,24 @@ package tdf_ref_pkg;
       return entry_reason(table_entry(page), request_type, domain);
     endfunction
 
+    // A CTX_WRITE to a clean, valid context in CONFIG_LOCKED or RUN is
+    // refused. Every other context can be rewritten, a broken one included.
+    function bit context_locked(bit [7:0] stream);
+      bit [56:0] word;
+      word = context_word[stream];
+      if (context_broken[stream] || !word[0])
+        return 1'b0;
+      return word[2:1] == LOCK_LOCKED || word[2:1] == LOCK_RUN;
+    endfunction
+
+    // A context write that takes effect uses up the armed injection. Only
+    // the double-bit kind shows at the ports.
+    function void write_context(bit [7:0] stream, bit [56:0] word);
+      context_word[stream] = word;
+      context_broken[stream] = arm_context_kind == 3'd4;
+      arm_context_kind = 3'd0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Ingress transfer
     // ------------------------------------------------------------------------
@@ -302,22 +321,24 @@ package tdf_ref_pkg;
         end
       end else if (opcode == OP_CTX_WRITE) begin
         item.lock_change = 1'b1;
-        context_word[stream] = header[136:80];
-        context_broken[stream] = arm_context_error;
-        arm_context_error = 1'b0;
+        if (context_locked(stream))
+          reason = REASON_LOCKED;
+        else
+          write_context(stream, header[136:80]);
       end else if (opcode == OP_LOCK_SET) begin
         if (context_broken[stream]) begin
           reason = REASON_CONTEXT;
         end else begin
           item.lock_change = 1'b1;
-          context_word[stream][2:1] = header[81:80];
+          write_context(stream, {context_word[stream][56:3], header[81:80], context_word[stream][0]});
         end
       end else if (opcode == OP_PAGE_INV) begin
         apply_invalidation(item.page, header[81:80], item.position);
       end else if (opcode == OP_ERR_INJECT) begin
         case (header[82:80])
           3'd0:    reason = REASON_OPCODE;
-          3'd4:    arm_context_error = 1'b1;
+          3'd4:    arm_context_kind = 3'd4;
+          3'd5:    arm_context_kind = 3'd5;
           3'd6:    arm_header_error = 1'b1;
           default: ;
         endcase

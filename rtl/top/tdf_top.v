@@ -94,7 +94,7 @@ module tdf_top (
     .stage1_take         (stage1_take),
     .stage4_valid        (stage4_valid),
     .stage4_header       (stage4_header),
-    .stage4_reason       (stage4_reason),
+    .stage4_reason_out   (stage4_reason),
     .stage4_dispatch_one (stage4_dispatch_one),
     .stage4_dispatch_all (stage4_dispatch_all),
     .stage4_write        (stage4_write),

@@ -3,7 +3,7 @@
 # run_all.sh  Sign-off steps of every configuration, side by side
 # ============================================================================
 #
-# Runs after make has built both levels and ECO 1. Steps that do not depend
+# Runs after make has built both levels. Steps that do not depend
 # on each other run at the same time. Each step's wall time goes to
 # build/stage_times.txt and its output to build/logs/STEP.log. A failing
 # step does not stop the others, and the script fails at the end.
@@ -13,7 +13,6 @@ cd "$(dirname "$0")/../.."
 SIGNOFF=${SIGNOFF:-signoff}
 FLOW="make --no-print-directory -f flow/flow.mk"
 OWN="make --no-print-directory -f scripts/signoff/signoff.mk"
-ECO1_TOP=build/flow/tdf_top/results/asap7/tdf_top/eco1
 logs=build/logs
 times=build/stage_times.txt
 mkdir -p "$logs"
@@ -48,42 +47,26 @@ verdict() {
 
 rm -f "$logs"/*.status
 
-# The chain list of the top, which both tops' scan simulations read, is
-# made once before they start side by side.
-$FLOW LEVEL=tdf_top "$PWD/build/flow/tdf_top/scan_chains.txt" > "$logs/scan-chains.tdf_top.log" 2>&1 \
-  || { cat "$logs/scan-chains.tdf_top.log"; exit 1; }
-
-# Simulations and the three signoff runs. make has built every level
-# before this script, so the scan simulations are started without their
-# flow prerequisites, which would otherwise be checked three times at once.
+# Simulations and the signoff runs. make has built every level before this
+# script, so the scan simulations are started without their flow
+# prerequisites, which would otherwise be checked twice at once.
 step tdf_slice    scan-sim      $FLOW LEVEL=tdf_slice FINAL_STAGE= scan-sim scan-sim-selftest
 step tdf_top      scan-sim      $FLOW LEVEL=tdf_top FINAL_STAGE= scan-sim scan-sim-selftest
-step tdf_top_eco1 scan-sim      $FLOW LEVEL=tdf_top FINAL_STAGE= FINAL_RESULTS=$PWD/$ECO1_TOP \
-                                  SCAN_DIR=scan_sim_eco1 scan-sim scan-sim-selftest
 step tdf_top      xcheck        scripts/xcheck.sh
-step tdf_top_eco1 xcheck        env XCHECK_SOURCES=build/eco1/src XCHECK_OUT=build/xcheck_eco1 scripts/xcheck.sh
-step tdf_top_eco1 release-tests scripts/eco/release_tests.sh
-step tdf_top_eco1 own-equiv     scripts/eco/equiv.sh build/eco1/synth/tdf_top.v $ECO1_TOP/6_final.v build/eco1/equiv
-step tdf_top_eco1 equiv-selftest scripts/eco/equiv.sh --selftest build/eco1/synth/tdf_top.v $ECO1_TOP/6_final.v \
-                                  build/eco1/equiv_selftest
 step tdf_slice    signoff-run   $SIGNOFF run signoff/tdf_slice.toml --out build/signoff/tdf_slice
 partition_run=$!
 
-# The tops' levels check needs the partition's own run to have judged its
-# GDS, and the tops' power counts each slice copy with that run's power, so
-# the tops are judged after the partition's run has ended. Judged beside it
-# in a clean build, they fail levels and count no slice power.
+# The top's levels check needs the partition's own run to have judged its
+# GDS, and the top's power counts each slice copy with that run's power, so
+# the top is judged after the partition's run has ended. Judged beside it
+# in a clean build, it fails levels and counts no slice power.
 wait $partition_run
 step tdf_top      signoff-run   $SIGNOFF run signoff/tdf_top.toml --out build/signoff/tdf_top
-step tdf_top_eco1 signoff-run   $SIGNOFF run signoff/tdf_top_eco1.toml --out build/signoff/tdf_top_eco1
 batch batch-1
 
-# Own checks on the released top and on the top of ECO 1, from the netlists
-# and parasitics that the signoff runs wrote
+# Own checks on the top, from the netlist and parasitics that its signoff
+# run wrote
 step tdf_top      own-checks    $OWN own-checks
-step tdf_top_eco1 own-checks    $OWN own-checks OWN=build/own_eco1 TOP_RESULTS=$ECO1_TOP \
-                                  TOP_NETLIST=build/signoff/tdf_top_eco1/layout/final.v \
-                                  TOP_SPEF=build/signoff/tdf_top_eco1/parasitics/%.spef
 batch batch-2
 step both         own-selftests $OWN selftest
 batch batch-3
@@ -93,7 +76,7 @@ for file in "$logs"/*.status; do
   [ "$(cat "$file")" -eq 0 ] || status=1
 done
 echo
-for level in tdf_slice tdf_top tdf_top_eco1; do
+for level in tdf_slice tdf_top; do
   printf "%-13s %s\n" "$level" "$(verdict $level)"
 done
 echo

@@ -126,7 +126,6 @@ module tdf_slice_control (
   wire take_start   = queue_open & idle & head_walk;
   wire take_config  = queue_open & idle & head_config;
 
-  assign install_allowed = idle;
   assign head_pop        = take_lookup | take_single | take_start | take_config;
   assign reserve         = take_lookup;
   assign consume         = take_ready;
@@ -151,6 +150,12 @@ module tdf_slice_control (
   reg [67:0] walk_request;
 
   wire walk_last = walk_set == 8'd255;
+
+  // The tracker chooses its offer a cycle ahead, so an install may be chosen
+  // in any cycle whose successor is idle: an idle cycle, or the write cycle
+  // that ends a set operation. A completed miss then takes stage 7 ahead of
+  // the queue head as soon as the sequencer is free.
+  assign install_allowed = idle | take_write & ~(walking & ~walk_last);
 
   always @(posedge clk) begin
     if (!reset_n) begin

@@ -67,7 +67,8 @@ The ingress, egress and fill request channels use valid/ready. Once a sender
 raises valid it holds valid and its data unchanged until the transfer. A
 receiver may raise or lower ready in any cycle. ``ingress_ready`` and
 ``egress_valid`` are low in every cycle in which the logic behind them is in
-reset or initializing (section 6).
+reset or initializing (section 6). The filter holds at most 72 transfers that
+it has taken and not delivered.
 
 The fill response has no ready. The memory fabric may return a response in any
 cycle, and the filter takes every response.
@@ -174,9 +175,10 @@ parked word as read, and the reject flag is set.
 A ``LOCK_SET`` whose stream context has an uncorrectable error is refused with
 reason 6 and writes nothing. A ``CTX_WRITE`` to a valid context in
 CONFIG_LOCKED or RUN is refused with reason 13 and writes nothing (section
-4.2). Every other configuration
-packet takes effect and is acknowledged with reason 0, apart from a reserved
-``ERR_INJECT`` kind, which is refused with reason 1.
+4.2). Every other configuration packet takes effect and is acknowledged with
+reason 0, apart from a reserved ``ERR_INJECT`` kind, which is refused with
+reason 1. Reason 12 changes only the acknowledgement of a configuration
+packet, except for an ``ERR_INJECT`` of kind 4 to 7 (section 7).
 
 2.5 Reject report
 -----------------
@@ -284,7 +286,8 @@ After reset every context is all zeros, so every stream is invalid until a
 ``CTX_WRITE``   replaces the whole context word, lock state included, and
 ``LOCK_SET`` replaces the lock state and keeps the other fields. Both are
 lock-state changes for the purpose of this section, even when the new state
-equals the old one.
+equals the old one. A ``LOCK_SET`` refused with reason 6 is not one and does
+not wait.
 
 A ``CTX_WRITE`` is refused when the context word that it would replace is
 valid, has no uncorrectable error and is in CONFIG_LOCKED or RUN. It writes
@@ -293,8 +296,7 @@ is invalid, in CONFIG_UNLOCKED or ERROR, or read with an uncorrectable error
 takes effect, so a write still repairs a broken context (section 7). To
 configure a locked or running stream again, the host first sends ``LOCK_SET``
 to CONFIG_UNLOCKED. A refused ``CTX_WRITE`` leaves an armed context injection
-armed for the next ``CTX_WRITE`` or ``LOCK_SET`` that writes the context. Release 1.0 of the filter
-lacks this rule: there a ``CTX_WRITE`` takes effect in every lock state.
+armed for the next ``CTX_WRITE`` or ``LOCK_SET`` that writes the context.
 
 A lock-state change, refused ``CTX_WRITE`` included, waits until every older
 request of its stream has left on egress. It is decided on the context word
@@ -388,11 +390,16 @@ A marked fill is never installed. Requests that joined it before the
 invalidation still take their verdicts from it, and no request that arrives
 after the invalidation joins it. A miss that joins or allocates a fill of a
 covered line in the cycle in which the invalidation marks fills is marked
-with them.
+with them. A fill allocated after the invalidation has marked fills is
+installed, even for a miss ahead of it, so its page can be cached after the
+acknowledgement, from a line read after the invalidation.
 
 A 4 KB invalidation reads and writes its one set. The other sizes walk all 256
-sets of each slice, one set at a time. Like an install, the invalidation
-excludes every other access to a set between its read and its write.
+sets of each slice, one set at a time. A large invalidation holds stage 7 of
+each slice for three cycles a set (769 cycles). A fill that returns meanwhile
+is installed when it ends, ahead of any later invalidation. Like an install,
+the invalidation excludes every other access to a set between its read and
+its write.
 
 5.5 Ordering inside a slice
 ---------------------------
@@ -415,6 +422,7 @@ after the port.
 A reset drops every transfer that the filter has taken and not yet delivered,
 including transfers taken in the two cycles before the reset reaches the logic,
 and every outstanding fill request. Contexts and cached entries are cleared.
+A reset also disarms every error injection.
 
 6.2 Initialization
 ------------------
@@ -435,24 +443,26 @@ entry after it. The top level drops fill responses while it is in reset.
 ``ERR_INJECT``  arms a one-shot error, applied to the next write of the named
 kind after the packet has been acknowledged. A write made between the packet's
 arrival and its acknowledgement may take the error instead, so a test lets no
-such write happen in that window. A newer injection of the same unit replaces
+such write happen in that window. The parked header of an ``ERR_INJECT`` of
+kind 6 or 7 takes a header injection that is already armed, and its own is
+armed at its acknowledgement. A newer injection of the same unit replaces
 one that has not been used. The feature exists for verification and field
 diagnosis. The kinds are listed below. Kinds 1 to 3 go to the slice named
 by page bits 1:0 of the packet's address.
 
-======  ===================================================================
+======  ======================================================================
 Kind    Error
-======  ===================================================================
-1       the next install of the slice writes the tag with inverted parity
-2       the next install of the slice writes two data bits inverted
-3       the next install of the slice writes one data bit inverted
+======  ======================================================================
+1       the next install of the slice that writes a way inverts the tag parity
+2       the next install of the slice that writes a way inverts two data bits
+3       the next install of the slice that writes a way inverts one data bit
 4       the next context write has two bits inverted (a ``CTX_WRITE`` or
         ``LOCK_SET`` that writes the context, never a refused one)
 5       the next context write has one bit inverted (as kind 4)
 6       the next parked header word has two bits inverted
 7       the next parked header word has one bit inverted
 0       reserved, refused with reason 1
-======  ===================================================================
+======  ======================================================================
 
 A single-bit error is corrected where it is read, with no change at the ports.
 A double-bit error in a context gives reason 6 for requests of that stream
@@ -461,7 +471,8 @@ entry error makes the next lookup of that way miss, and its install repairs the
 way (section 5.3). A double-bit error in a parked header gives reason 12 for
 that one transfer. On a ``CTX_WRITE``, reason 12 hides whether the write took
 effect, so the host sends ``LOCK_SET`` to CONFIG_UNLOCKED and writes the
-context again.
+context again. An ``ERR_INJECT`` of kind 4 to 7 that leaves with reason 12
+arms nothing, so the host sends it again.
 
 8 Partition ports
 =================
@@ -528,7 +539,9 @@ The top level holds 2 fill-request credits for each slice after reset. A slice
 sends a fill request only while it holds a credit, and the top returns the
 credit when it has passed the request to the fill port. The top level adds the
 slice index to the tag and sends each response to all four slices with
-``fill_rsp_valid`` high only at the slice named by tag bits 6:5.
+``fill_rsp_valid`` high only at the slice named by tag bits 6:5. A response
+reaches the slice at least six cycles after its fill request and, because the
+fill port can stall, with no upper bound.
 
 9 Latency and throughput
 ========================
@@ -556,7 +569,8 @@ its stream
 request ahead of a lock-state change of      checked against the old context, and leaves
 its stream                                   before the change's acknowledgement
 lock-state change behind a request of its    waits until that request has left on egress
-stream that waits for a fill                 (a refused ``CTX_WRITE`` too)
+stream that waits for a fill                 (a refused ``CTX_WRITE`` too, but not a
+                                             ``LOCK_SET`` refused with reason 6)
 request behind a refused CTX_WRITE of its    sees the unchanged context
 stream
 CTX_WRITE behind a CTX_WRITE or LOCK_SET of  decided on the word that the change ahead

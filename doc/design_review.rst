@@ -113,27 +113,28 @@ specification now. Findings M1 and M2 are counterexamples of the pipeline
 model against the specification as first written (Protocol Models,
 section 4).
 
-2 Findings on ECO 1
-===================
+2 Findings on refused context writes
+====================================
 
-The change of release 1.1, which refuses a ``CTX_WRITE`` to a valid, readable
-context in CONFIG_LOCKED or RUN with reason 13, was reviewed before the ECO
-was built, by working cases through the Interface Specification and the
-patched RTL and by a directed simulation of the patched RTL outside the
-project's bench. The five cases of the change were worked in full, as were
-back-to-back writes, a refused write followed by a ``LOCK_SET``, invalid and
-ERROR contexts, header injection on a refused write and the reason path
-through the tracker and egress. A reset while a refused write waits was
-simulated once only, and the SRAM port sharing was reasoned through but not
-simulated. The review found no defect in the RTL patch. Its findings and
-what covers each are listed below.
+The refusal of a ``CTX_WRITE`` to a valid, readable context in CONFIG_LOCKED
+or RUN with reason 13 was reviewed before its first layout, by working cases
+through the Interface Specification and the RTL of the change and by a
+directed simulation of that RTL outside the project's bench. The five cases
+of the change were worked in full, as were back-to-back writes, a refused
+write followed by a ``LOCK_SET``, invalid and ERROR contexts, header
+injection on a refused write and the reason path through the tracker and
+egress. A reset while a refused write waits was simulated once only, and the
+SRAM port sharing was reasoned through but not simulated. The review found
+no defect in the RTL. Finding E8 concerns the script with which release 1.1
+added the change to the final top database of release 1.0 (Implementation
+Plan, section 7.2). The findings and what covers each are listed below.
 
 ======  ==========  ======================================================  ====================================================  ===========================================
 ID      Severity    Failing case                                            Fix                                                   Covered by
 ======  ==========  ======================================================  ====================================================  ===========================================
-E1      serious     The change had no bench or model patch yet: on the      Bench patch: the reference model refuses the write    all 12 runs of the ECO bench and the six
-                    patched RTL 8 of the 12 bench runs failed at a          without writing the context or using the armed        directed runs
-                    ``CTX_WRITE`` acknowledged with reason 13               injection, and keeps it a lock-state change
+E1      serious     The refusal had no bench or model change yet: on the    The reference model refuses the write without         all 12 bench runs and the six directed
+                    RTL with it, 8 of the 12 bench runs failed at a         writing the context or using the armed injection,     tests of run ``config_race`` seed 4
+                    ``CTX_WRITE`` acknowledged with reason 13               and keeps it a lock-state change
 E2      moderate    An injection of kind 4 armed, a refused ``CTX_WRITE``,  Interface, section 7: kinds 4 and 5 hit the next      ``locked_inject``
                     then a ``LOCK_SET``: the RTL puts the error on the      ``CTX_WRITE`` or ``LOCK_SET`` that writes the
                     ``LOCK_SET``'s write, which the text did not define     context, never a refused one
@@ -150,8 +151,9 @@ E6      minor       Reason bit 3 is derived from ``stage4_write`` and       Kept
                     reason bit 0; a later change that gives a write an odd  reason that the bench sees is checked against the
                     reason, or adds a top-level reason of 8 or more,        model
                     breaks it silently
-E7      minor       A new RTL comment cited the specification by section    Comment reworded in the RTL patch                     reading of the patch
-E8      moderate    The layout script keeps the plain write flag on loads   The script finds the loads by their fan-out, and the  ``signoff`` rtl and equiv, own equivalence
-                    whose fan-out reaches ``drain_ok``; a shared gate       ECO's netlist is compared with the patched RTL and    check
-                    there would forward refused words                       with its resynthesis
+E7      minor       An RTL comment of the change cited the specification    Comment reworded                                      reading of the RTL
+                    by section
+E8      moderate    The ECO script of release 1.1 keeps the plain write     The script finds the loads by their fan-out, and the  ``signoff`` equiv of the top; for the ECO
+                    flag on loads whose fan-out reaches ``drain_ok``; a     ECO's netlist is compared with the patched RTL and    script, ``signoff`` rtl and equiv and own
+                    shared gate there would forward refused words           with its resynthesis                                  equivalence check at commit ``efa17ef``
 ======  ==========  ======================================================  ====================================================  ===========================================

@@ -17,36 +17,29 @@ in the TDISP Security Filter Implementation Plan.
 The top level needs the partition as a hard block with its own abstract,
 timing views and budgets, and this document gives them as well.
 
-Both levels are placed and routed on the revised floorplan, as partition run
-R6 (commit ``51ae0ae``, 123.984 x 84.78 um) and top run R9 (commit
-``a1f8159``, 269.568 x 236.79 um), and the top's ECO stage on R9 gives its
-final database, run R11 (commit ``a5f00dc``). The ECO keeps the outline,
-ports, pins, pin order and clock tree of R9, as its frozen check shows, and
-R9 keeps those of R8, from whose clock tree database it was routed, so the
-geometric figures of run R8 below hold for R11. Each section ends with a
-table of its figures and the run that gave each. A figure marked "not
-measured" has no measurement in these runs.
+Both levels are placed and routed on the revised floorplan, and the top's
+ECO stage on its routed database (Implementation Plan, section 7.1) gives the
+block's final database, the flow variant ``eco``
+(``build/flow/tdf_top/results/asap7/tdf_top/eco``). The ECO stage keeps the
+outline, ports, pins, pin order and clock tree of the routed database, as its
+frozen check shows. ``make handoff`` writes the block's views from that
+database and the partition's from the partition's final database
+(section 11).
 
-Partition run R6 and top run R11 both pass sign-off, and every own check
-passes on the pair. Release 1.0 is commit ``a5f00dc``: ``make signoff`` on
-a clean clone of it (run C4) rebuilt both levels with final netlists
-identical to those of R6 and R11, and ended with SIGNOFF PASS at both levels
-and every own check passing.
+Each section ends with a table of its figures and the run that gave each. A
+figure marked "not measured" has no measurement in these runs. The tables
+give partition run R6 (commit ``51ae0ae``), top runs R8 and R9 (commit
+``a1f8159``) and the top's final database R11 (commit ``a5f00dc``). These
+runs laid out the RTL of release 1.0. R11 keeps the geometry of R9, and R9
+that of R8, from whose clock tree database it was routed, so the geometric
+figures of run R8 hold for R11. Partition run R6 and top run R11 both pass sign-off, and
+every own check passes on the pair. ``make signoff`` on a clean clone of
+commit ``a5f00dc`` (run C4) rebuilt both levels with final netlists identical
+to those of R6 and R11, and ended with SIGNOFF PASS at both levels and every
+own check passing.
 
-Release 1.1 adds ECO 1 to the top: a ``CTX_WRITE`` to a locked or running
-stream is refused with reason 13 (Interface, section 4.2). The ECO adds 84
-cells to the top's final database and moves, removes and resizes none, and
-it keeps the ports, pins, pin order, outline and clock tree, so every figure
-of sections 2 to 7 holds for it. Its setup slack at SS is 0.5 ps lower and
-its hold slack at FF 0.3 ps lower than R11's (trial run E1b). ``make
-handoff`` writes the top's views from the ECO's database. Release 1.1 is
-commit ``efa17ef``: ``make signoff`` on a clean clone of it (run C7) rebuilt
-release 1.0 and ECO 1 with netlists identical to R6's, R11's and E1b's,
-passed at the partition and the release 1.0 top, left only the equivalence
-item open at the ECO's top (README, Status), and passed every own check on
-the ECO's top. ``make handoff`` in that clone wrote and read back every view
-of the partition and of the ECO's top, each Liberty view in a session of its
-own corner.
+The layout of the current RTL is built by ``make signoff`` from a clean
+clone, and the block's hand-off comes from its final databases.
 
 2 Outline and orientation
 =========================

@@ -19,13 +19,14 @@ runs them on 4 threads. A run passes only when it ends within 300 s with no
 error. Rumur comes from the Debian package ``rumur``, and its C output is
 compiled with ``cc -O2 -mcx16``. ``make -C model faults`` builds each model
 once for every planted fault (section 5) and passes only when the checker
-reports an error in each. The results of the last runs are given below.
+reports an error in each. The results below were measured by ``make model``
+on the model files of commit ``ac90312`` (Rumur 2025.02.02, 4 threads).
 
 =========================  ===============  ==========  ========  ===============
 Run                        States           Rules       Time      Result
 =========================  ===============  ==========  ========  ===============
-message model              3,161,407        11,700,780  46 s      no error
-pipeline model             8,077,060        22,616,710  139 s     no error
+message model              3,589,685        13,120,917  40 s      no error
+pipeline model             8,077,060        22,616,710  98 s      no error
 =========================  ===============  ==========  ========  ===============
 
 The message model runs Rumur's deadlock check (no enabled rule) and proves
@@ -251,28 +252,33 @@ writes nothing, so no set holds one tag twice.
 
 Each model was run once with each fault below, to show that its checks catch
 it. Faults 3 and 4 of the pipeline model are the first reading of the
-interface in section 4. The states are those explored before the first error
-in the last run, and they vary with the thread schedule. The results are
-listed below.
+interface in section 4, and faults 5 and 6 of the message model concern
+refused context writes (section 7). The states are those explored before the
+first error by ``make -C model faults`` on the model files of section 1, and
+they vary with the thread schedule. The results are listed below.
 
 =========  =====  ===========================================  =========  ===================================================
 Model      Fault  Change                                       States     Error reported
 =========  =====  ===========================================  =========  ===================================================
-message    1      lock-state change does not wait              148        lock-state change took effect before an older
-                                                                          request left
-message    2      invalidation marks only fills of its own     560,880    verdict taken from an entry that an older
+message    1      lock-state change does not wait              77         lock-state change made before an older request
+                                                                          left
+message    2      invalidation marks only fills of its own     590,093    verdict taken from an entry that an older
                   page                                                    invalidation removed
-message    3      slice leaves initialization with pre-reset   3,461      fill response from before the reset reached a miss
+message    3      slice leaves initialization with pre-reset   14,811     fill response from before the reset reached a miss
                   fills outstanding                                       entry
-message    4      miss joins a fill whose response has         12,935     miss entry waits on an outstanding fill
+message    4      miss joins a fill whose response has         15,538     miss entry waits on an outstanding fill
                   arrived
-pipeline   1      install and invalidation do not hold their   136,904    install or invalidation undoes another write to
+message    5      refused context write still writes           22         configuration packet left a context other than
+                                                                          the host's
+message    6      refused context write does not wait          158        lock-state change made before an older request
+                                                                          left
+pipeline   1      install and invalidation do not hold their   113,305    install or invalidation undoes another write to
                   set                                                     its set
-pipeline   2      miss joins a fill whose response has         17,292     waiting entry has an outstanding fill
+pipeline   2      miss joins a fill whose response has         2,590      waiting entry has an outstanding fill
                   arrived
-pipeline   3      join and response in one cycle, first        14,822     waiting entry has an outstanding fill
+pipeline   3      join and response in one cycle, first        42,415     waiting entry has an outstanding fill
                   reading
-pipeline   4      join and mark in one cycle, first reading    3,556,018  request used an entry that an older invalidation
+pipeline   4      join and mark in one cycle, first reading    3,100,685  request used an entry that an older invalidation
                                                                           removed
 =========  =====  ===========================================  =========  ===================================================
 
@@ -300,36 +306,24 @@ and the RTL must do the same or show that its choice is equivalent.
   slice, because the line holds the covered page.
 * An error injection applies to the next install after it is armed.
 
-7 ECO 1
-=======
+7 Refused context writes
+========================
 
-Release 1.1 refuses a ``CTX_WRITE`` to a valid, readable context in
-CONFIG_LOCKED or RUN (Interface, section 4.2). ``eco/eco1/model.patch``
-brings the message model to that rule, and ``make eco1-model`` runs it from
-the patched copy in ``build/eco1/src``. The lock state gains UNLOCKED, which
-stands for every word that a write may replace (CONFIG_UNLOCKED, ERROR,
-invalid or read with an uncorrectable error), and a reset context is
-UNLOCKED. The host's view follows refusals, every configuration packet
-carries the context that it must leave, and stage 4 checks it. A refused
-write passes through the same stage-4 rule as every lock-state change, so it
-waits for older requests of its stream, and it writes nothing. Two faults
-are added: a refused write that still writes (5) and a refused write that
-does not wait (6). Fault lists are now kept per model.
-
-The results are listed below (Rumur, 4 threads). Every fault of both models
-is found on the patched model as on the release model.
-
-======================  ======================================  ======================================
-Model                   Release 1.0                             Patched
-======================  ======================================  ======================================
-``tdf_messages``        3,161,407 states, 37 s, no error        3,589,685 states, 48 s, no error
-``tdf_slice_pipeline``  8,077,060 states, 121 s, no error       unchanged, 126 s, no error
-======================  ======================================  ======================================
+The message model refuses a ``CTX_WRITE`` to a valid, readable context in
+CONFIG_LOCKED or RUN (TDISP Security Filter Interface, section 4.2). Its lock
+state has a third value, UNLOCKED, which stands for every word that a write
+may replace (CONFIG_UNLOCKED, ERROR, invalid or read with an uncorrectable
+error), and a context after reset is UNLOCKED. The host's copy of the
+context follows refusals, every configuration packet carries the context
+that it must leave, and stage 4 checks it. A refused write passes through
+the same stage-4 rule as every lock-state change, so it waits for the older
+requests of its stream, and it writes nothing. Faults 5 and 6 (section 5)
+are a refused write that still writes and one that does not wait.
 
 The model checks a refusal only through the context it leaves, not through
 reason 13, and it folds ERROR, invalid and uncorrectable words into
 UNLOCKED, so the refusal of a ``LOCK_SET`` with reason 6 stays out. Fault 6
 is caught by the assertion inside the stage-4 rule itself. A running stream
-now needs two of the four transfers to be configured again, so without a
-reset only two transfers remain after it. With an ingress depth of one, a
+needs two of the four transfers to be configured again, so without a reset
+only two transfers remain after it. With an ingress depth of one, a
 configuration packet never queues behind a waiting one.

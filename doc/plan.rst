@@ -366,69 +366,32 @@ The sign-off configuration of the top holds a ``[frozen]`` table against the
 flow's routed database, so that the ECO is seen to keep the ports, logic,
 clock tree, pins and outline.
 
-7.2 Functional ECO 1
---------------------
+7.2 Refused context writes
+--------------------------
 
-Release 1.1 refuses a ``CTX_WRITE`` whose context word is valid, readable and
-in CONFIG_LOCKED or RUN, with reason 13 (Interface, section 4.2). The change
-reaches a top whose layout is frozen, so it is made on the final database of
-release 1.0 (the flow variant ``eco``) by ``flow/tdf_top/eco1.tcl``, and the
-committed RTL, bench and flow scripts stay those of release 1.0. The RTL,
-bench and model changes are patches in ``eco/eco1``, which ``make`` applies to
-a copy in ``build/eco1/src``. The patched RTL is synthesized again as the
-top flow synthesizes it, and that netlist is the reference for equivalence.
+A ``CTX_WRITE`` whose context word is valid, readable and in CONFIG_LOCKED or
+RUN is refused with reason 13 (Interface, section 4.2). The logic lies in
+the context unit and the tracker. The context unit decides the refusal with
+the other top-level checks, on the corrected or forwarded word of stage 3,
+and registers it with the reason at stage 4.
 
-The change lives in the context unit and the tracker. A refused write keeps
-``stage4_write`` set, so that it waits for its stream's older requests
-exactly as a write does, and carries reason bits 0 and 2. Because the reason
-of a write is otherwise 0, a write with reason bit 0 set is a refused write,
-and that flag serves as reason bit 3, which release 1.0 never set at the top
-and which synthesis therefore removed from the context unit and from the
-tracker's allocation path. The gates added are listed below.
+A refused write keeps ``stage4_write`` set, so that it waits for its stream's
+older requests exactly as a write does. It does not write the SRAM, clear an
+armed injection or forward its word into stages 2 and 3, and stage 2 takes no
+bubble behind it. The drain wait, the dispatch and every other load of
+``stage4_write`` keep the plain flag.
 
-========  =====  ==============================================================
-Place     Cells  Function
-========  =====  ==============================================================
-stage 3   9      forwarded word bits 0 to 2 and error flag (4 AO22), lock state
-                 1 or 2, refusal, OR into reason bits 0 and 2
-stage 4   2      effective write, ``stage4_write`` without a refused write, at
-                 the SRAM write, the injection clear, the stage-1 read and the
-                 stage-2 and stage-3 forwarding
-tracker   73     reason bit 3 (one NOR2 and 8 buffers), and an AO21 at each of
-                 the 64 entries that loads it at allocation
-========  =====  ==============================================================
+A refused write carries reason bits 0 and 2, and stage 4 registers only bits
+0 to 2. Because the reason of every other write is 0, a write with reason
+bit 0 set is a refused write, and that flag is reason bit 3, which no other
+check at the top sets. The tracker loads all four bits into the entry at
+allocation, and egress reports them as for any rejected transfer.
 
-The drain wait, the dispatch and every other load of ``stage4_write`` keep
-the plain flag. The script finds each net from the registers' names and the
-netlist's structure and stops if a find fails. The new cells start at the
-centre of the pins that they join, and only they are legalised, into free
-sites, with every existing cell locked. Fill is removed for the legalisation
-and placed again. The 84 new nets and the 144 existing nets whose pins
-changed lose their wires, and the design is routed globally and then in
-detail, as in the eco variant.
-
-The configuration ``signoff/tdf_top_eco1.toml`` includes the top's locked
-limits unchanged, uses the patched RTL and bench, and keeps ports, clock
-tree, placement, pins, pin order and outline frozen against the release's
-database. Its own goals follow from the change's gate count:
-
-=====================  =====  ===================================================
-Figure                 Goal   Reason
-=====================  =====  ===================================================
-``cells_moved``        0      no start cell moves
-``cells_removed``      0      no start cell is removed
-``cells_resized``      0      the change adds gates only
-``cells_added``        92     the 84 cells of the change and 10% for any delay
-                              cells that hold repair on the new paths would need
-``nets_rerouted``      700    the 228 nets of the change, each with up to two
-                              neighbours that the detailed router rips up and
-                              routes again around the new pins
-=====================  =====  ===================================================
-
-The neighbours follow from the legalisation: every new cell fills a gap
-between placed cells, whose pin access and wires the router must move. Trial
-run E1b rerouted 564 nets in all, 336 of them neighbours (1.5 for each changed
-net).
+Release 1.1 made this change as an ECO on the final top database of release
+1.0. Its RTL, bench and model patches (``eco/eco1``), its layout script
+(``flow/tdf_top/eco1.tcl``) and its sign-off configuration
+(``signoff/tdf_top_eco1.toml``) stay in the tree outside the build and CI,
+and run at commit ``efa17ef`` (``make eco1``).
 
 8 Power and test
 ================

@@ -38,7 +38,7 @@
       "+test=burst +seed=2",
       "+test=miss_storm +seed=3",
       "+test=config_race +seed=4",
-      "+test=invalidate +seed=5",
+      "+test=invalidate,install_priority +seed=5",
       "+test=errors +seed=6",
       "+test=backpressure +seed=7",
       "+test=reset +seed=8",

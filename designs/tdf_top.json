@@ -32,7 +32,7 @@
       "+test=burst +seed=2",
       "+test=miss_storm +seed=3",
       "+test=config_race,locked_forward,locked_inject,locked_repair,unlock_write,locked_order,locked_states +seed=4",
-      "+test=invalidate +seed=5",
+      "+test=invalidate,install_priority +seed=5",
       "+test=errors +seed=6",
       "+test=backpressure +seed=7",
       "+test=reset +seed=8",

@@ -96,7 +96,7 @@ Run                       Traffic                                               
                           time. The offsets around an install repeated in the other three slices. The
                           case ``join_at_mark`` (section 2.1). 2 MB and whole-table walks followed by 63
                           transfers that complete at allocation, so that the tracker ring wraps during
-                          the walk, and four requests.
+                          the walk, and four requests. Then the test ``install_priority`` (section 2.2).
 ``errors`` seed 6         Reserved opcodes and injection kind 0. Kinds 1, 2 and 3 in every slice, one with      R5, S4
                           a rejecting entry. Kinds 1 and 2 in the last free way of a set, which the repair
                           must replace while the other three ways still hit. Kinds 1 and 2 in a way that
@@ -194,6 +194,48 @@ second miss got no verdict. ``join_at_mark`` failed at spacing 3 in every
 slice, with the request after the fills hitting the stale entry. With only the
 allocating miss left unmarked, it failed at spacing 3 with one fill request
 instead of two.
+
+2.2 Completed miss behind set operations
+----------------------------------------
+
+The test ``install_priority`` checks that a fill which returns during a set
+operation is installed when that operation ends, ahead of any later
+invalidation (Interface, section 5.4). It runs after ``invalidate`` in the
+run with seed 5. Each of its four rounds starts from a reset. Stream 1 gets a
+context of domain D in RUN, with every request type and requester IDs 0 to
+0xFFFF allowed, and page P of set 0x80 gets a table entry that passes for D.
+A ``MEM_RD`` of P is taken at edge E and misses, and invalidations that leave
+P cached follow it from edge E+1. The fabric answers every fill request 40
+cycles after it is taken, so the response reaches the slice during the first
+set operation.
+
+A walk holds stage 7 of a slice for 769 cycles (Interface, section 5.4). The
+read must leave within one walk of edge E, or within 40 cycles of its fill
+request among 4 KB invalidations, plus twice the 14-cycle hit latency for the
+way into the slice, the operation in progress, the install, the re-entry and
+the way out. A read that waits for every queued set operation leaves about one
+walk later for each further walk, and fails the test with its cycle count. The
+rounds, their bounds and the cycles measured from edge E to the read's egress
+transfer are listed below. The last column gives the same test on the RTL with
+the stage 7 arbitration of release 1.1, which offers an install only while the
+set-operation sequencer is idle.
+
+============================================  ============  ======  ===========
+Invalidations behind the read                 Bound         Cycles  Release 1.1
+============================================  ============  ======  ===========
+one 1 GB, for P with page bit 39 inverted     797           785     786
+two 1 GB, as above                            797           785     1,555
+forty 4 KB, for sets 0 to 39 of P's slice     82            70      137
+five 1 GB, as above                           797           785     3,862
+============================================  ============  ======  ===========
+
+The 4 KB invalidations are offered back to back and paced by the dispatch
+credits, so only the first must be taken at edge E+1. The bound of that round
+counts from the fill request, which was taken 14 cycles after edge E. A read
+still waiting at twice its bound fails the test there, ahead of the watchdog.
+On the release 1.1 arbitration the round with five walks therefore failed at
+1,595 cycles, and its 3,862 cycles were measured with that limit and the
+watchdog raised.
 
 3 Checks
 ========
@@ -433,59 +475,61 @@ Every counted line and branch is reached, so nothing is excluded and no
 pragma switches coverage off. Coverage shows only that the code ran. Whether
 a run notices a fault in it is measured by the mutants of section 8.
 
-10 ECO 1
-========
+10 Refused context writes
+=========================
 
-Release 1.1 refuses a ``CTX_WRITE`` to a valid, readable context in
-CONFIG_LOCKED or RUN with reason 13 (Interface, section 4.2). Its bench is
-the release bench with ``eco/eco1/bench.patch`` applied in
-``build/eco1/src``, and ``designs/tdf_top_eco1.json`` names it. The
-reference model refuses such a write without changing the context or the
-armed context injection, keeps it a lock-state change, and uses an armed
-injection up on the next ``LOCK_SET`` that writes the context as well.
-Where a test needs a write to take effect on a running stream, it now
-unlocks the stream first: ``config_race`` (half of its mixed stress),
-``errors`` before kinds 4 and 5, and ``random`` half the time. The
-``backpressure`` and ``reset`` runs are unchanged and now see refusals.
+A ``CTX_WRITE`` to a valid, readable context in CONFIG_LOCKED or RUN is
+refused with reason 13 (Interface, section 4.2). The reference model refuses
+such a write without changing the context or the armed context injection,
+keeps it a lock-state change, and also uses an armed injection up on the
+next ``LOCK_SET`` that writes the context. Where a run needs a write to take
+effect on a running stream, it unlocks the stream first: ``config_race``
+(half of its mixed stress), ``errors`` before kinds 4 and 5, and ``random``
+half the time. The ``backpressure`` and ``reset`` runs also see refused
+writes.
 
 The six directed tests below run after ``config_race`` in the run with seed
-4, with a reset between tests, because the bench list holds twelve runs.
-Each checks every transfer against the model and against an exact reason.
-``scripts/eco/release_tests.sh`` runs each on the release 1.0 RTL and on the
-patched RTL (Verilator, seed 13), and fails unless each test fails on the
-first and passes on the second.
+4, with a reset before each, because the bench list holds twelve runs. Each
+checks every transfer against the model and against an exact reason.
 
-===================  ===========================================================  =======  =======
-Test                 Case                                                         1.0      1.1
-===================  ===========================================================  =======  =======
-``locked_forward``   requests of the stream 0 to 2 cycles behind a refused        fail     pass
+===================  ===========================================================
+Test                 Case
+===================  ===========================================================
+``locked_forward``   requests of the stream 0 to 2 cycles behind a refused
                      write, which must see the old word, also with the write
                      held behind a miss, and back to back
-``locked_inject``    kinds 4 and 5 stay armed across refused writes, and the      fail     pass
+``locked_inject``    kinds 4 and 5 stay armed across refused writes, and the
                      next write that takes effect takes the error; kind 6 on a
                      refused write gives reason 12
-``locked_repair``    a write over a RUN or CONFIG_LOCKED word with a double-bit   fail     pass
+``locked_repair``    a write over a RUN or CONFIG_LOCKED word with a double-bit
                      error takes effect, and the next write is refused
-``unlock_write``     ``LOCK_SET`` to CONFIG_UNLOCKED, then a write 0 to 3 cycles  fail     pass
+``unlock_write``     ``LOCK_SET`` to CONFIG_UNLOCKED, then a write 0 to 3 cycles
                      later, which takes effect
-``locked_order``     a refused write behind waiting requests of its stream        fail     pass
+``locked_order``     a refused write behind waiting requests of its stream
                      leaves after them, and no younger transfer requests a fill
                      first
-``locked_states``    every valid bit, lock state and error, refused exactly when  fail     pass
+``locked_states``    every valid bit, lock state and error, refused exactly when
                      valid, readable and in state 1 or 2
-===================  ===========================================================  =======  =======
+===================  ===========================================================
 
-With the patch all twelve runs pass (``signoff run --only lock,design,bench``
-on ``signoff/tdf_top_eco1.toml``, 3.7 s of simulation). Line and branch
-coverage stays at 615 of 615 and 272 of 272. The mutant check on the
-patched RTL catches 27 of 30 mutants of the whole draw (bar 26) and 19 of 20
-in control logic. The survivors lie in the SEC-DED decoder's syndrome, the
-slice round-robin grant, the slice replacement LFSR and a slice reset, none
-in the changed logic, and the draw placed no mutant in the refusal. Eight
-faulty copies of the patched RTL, made by hand outside the project, were
-each caught by the test meant for them: a refused word forwarded through
-both stages, stage 3 only or stage 2 only, the injection cleared by a
-refused write, the drain wait skipped, the double-bit error or the valid
-bit ignored, and a refusal in ERROR. Whether kind 5 stays armed across a
-refused write cannot be seen at the ports, because the single-bit error is
-corrected.
+Each test fails on the RTL of release 1.0, which takes every write, and
+passes on the RTL with the refusal. ``scripts/eco/release_tests.sh`` shows
+this at commit ``efa17ef`` (Verilator, seed 13).
+
+The figures in this paragraph were measured on release 1.1's patched copy of
+the release 1.0 sources, by ``signoff run`` of the ECO configuration on
+trial run E1b (run record E1). That copy's RTL, testbench and bench list
+equal those of commit ``ac90312``. Line and branch coverage was 615 of 615
+and 272 of 272. The mutant check caught 27 of 30 mutants of the whole draw
+(bar 26) and 19 of 20 in control logic. The survivors lie in the SEC-DED
+decoder's syndrome, the slice round-robin grant, the slice replacement LFSR
+and a slice reset, none in the refusal logic, and the draw placed no mutant
+in the refusal. Eight faulty copies of that RTL, made outside the project,
+were each caught by the test meant for them: a refused word forwarded
+through both stages, stage 3 only or stage 2 only, the injection cleared by
+a refused write, the drain wait skipped, the double-bit error or the valid
+bit ignored, and a refusal in ERROR. **The coverage and mutant figures of
+release 1.2 are given in the README.**
+
+Whether kind 5 stays armed across a refused write cannot be seen at the
+ports, because the single-bit error is corrected.

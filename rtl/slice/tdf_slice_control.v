@@ -151,11 +151,11 @@ module tdf_slice_control (
 
   wire walk_last = walk_set == 8'd255;
 
-  // The tracker chooses its offer a cycle ahead, so an install may be chosen
-  // in any cycle whose successor is idle: an idle cycle, or the write cycle
-  // that ends a set operation. A completed miss then takes stage 7 ahead of
-  // the queue head as soon as the sequencer is free.
-  assign install_allowed = idle | take_write & ~(walking & ~walk_last);
+  // The tracker chooses its offer a cycle ahead, so an install may also be
+  // chosen in a write cycle. When the write ends a set operation, the install
+  // takes stage 7 in the idle cycle after it, ahead of the queue head. In a
+  // walk the offer falls on the next set's read and is not taken.
+  assign install_allowed = idle | take_write;
 
   always @(posedge clk) begin
     if (!reset_n) begin

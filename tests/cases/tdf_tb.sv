@@ -2793,26 +2793,120 @@ module tdf_tb;
   endtask
 
   // ==========================================================================
+  // Run: completed miss against queued set operations
+  // ==========================================================================
+  // A walk holds stage 7 of a slice for one cycle to start and three cycles
+  // a set, 769 cycles in all, and a 4 KB invalidation for three cycles. A
+  // completed miss waits for the set operation in progress, then takes stage
+  // 7 ahead of the queued ones. The read must therefore leave within one walk
+  // of edge E, or within the fabric's 40 cycles of its fill request among
+  // 4 KB invalidations, plus twice the 14-cycle hit latency. That margin
+  // covers the way into the slice, the operation in progress, the install,
+  // the re-entry and the way out. A late read takes about one walk more for
+  // each walk queued behind it.
+  task automatic run_install_priority();
+    priority_round(1, 2'd2);
+    priority_round(2, 2'd2);
+    priority_round(40, 2'd0);
+    priority_round(5, 2'd2);
+    expect_all_left();
+  endtask
+
+  // After a reset, stream 1 gets a context of domain D, and page P of set
+  // 0x80 a table entry that passes for D. A read of P, taken at edge E, is
+  // followed back to back by count invalidations that leave P cached: 1 GB
+  // ones with page bit 39 inverted, or 4 KB ones of other sets of P's slice.
+  // The fabric answers 40 cycles after each fill request.
+  task automatic priority_round(int count, bit [1:0] size);
+    bit [39:0] page;
+    bit [39:0] target;
+    bit [15:0] domain;
+    int        position;
+    int        last;
+    longint    bound;
+    longint    waited;
+    string     message;
+
+    apply_reset(4);
+    wait_ready();
+    set_fabric(40, 40, 100);
+
+    domain = 16'(random_word());
+    send_expect(ctx_write(1, context_value(1'b1, LOCK_RUN, domain, 16'h0000, 16'hFFFF, 6'h3F)), 0,
+                "CTX_WRITE of stream 1");
+    page = fresh_page(random_below(4), 8'h80);
+    model.define_entry(page, {6'h00, 6'h3F, 2'b00, 1'b1, 1'b1, domain});
+    drain(5);
+
+    position = queued_position();
+    send_expect(make_header(OP_MEM_RD, 1, 16'(random_word()), page), 0, "read of P ahead of set operations");
+    for (int i = 0; i < count; i++) begin
+      if (size == 2'd0)
+        target = {page[39:10], 8'(i), page[1:0]};
+      else
+        target = page ^ (40'd1 << 39);
+      send_expect(page_inv(target, size), 0, "invalidation that leaves P cached");
+    end
+    wait_sent();
+
+    // The dispatch credits pace 4 KB invalidations, so only the first of
+    // them must be taken at edge E+1.
+    last = size == 2'd0 ? 1 : count;
+    if (taken_at[position + last] != taken_at[position] + last)
+      fail($sformatf("bench: %0d invalidations not taken back to back behind the read", last));
+
+    // Stop waiting at twice the bound, ahead of the 3,000-cycle watchdog,
+    // so that a late read fails with its own message.
+    if (size == 2'd0) begin
+      while (!first_fill_at.exists(position))
+        tick();
+      bound = first_fill_at[position] - taken_at[position] + 40 + 2 * 14;
+    end else begin
+      bound = 769 + 2 * 14;
+    end
+    waited = edge_index - taken_at[position];
+    while (!left_at.exists(position) && waited <= 2 * bound) begin
+      tick();
+      waited = edge_index - taken_at[position];
+    end
+
+    if (left_at.exists(position)) begin
+      waited = left_at[position] - taken_at[position];
+      message = $sformatf("install_priority: read of P ahead of %0d invalidations of size %0d left %0d cycles after edge E, bound %0d",
+                          count, size, waited, bound);
+    end else begin
+      message = $sformatf("install_priority: read of P ahead of %0d invalidations of size %0d still waiting %0d cycles after edge E, bound %0d",
+                          count, size, waited, bound);
+    end
+    if (waited > bound)
+      fail(message);
+    else
+      $display("%s", message);
+    drain();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   task automatic run_test(string name);
     case (name)
-      "workload":       run_workload();
-      "burst":          run_burst();
-      "miss_storm":     run_miss_storm();
-      "config_race":    run_config_race();
-      "invalidate":     run_invalidate();
-      "errors":         run_errors();
-      "backpressure":   run_backpressure();
-      "reset":          run_reset();
-      "random":         run_random();
-      "locked_forward": run_locked_forward();
-      "locked_inject":  run_locked_inject();
-      "locked_repair":  run_locked_repair();
-      "unlock_write":   run_unlock_write();
-      "locked_order":   run_locked_order();
-      "locked_states":  run_locked_states();
-      default:          fail($sformatf("unknown test %s", name));
+      "workload":         run_workload();
+      "burst":            run_burst();
+      "miss_storm":       run_miss_storm();
+      "config_race":      run_config_race();
+      "invalidate":       run_invalidate();
+      "errors":           run_errors();
+      "backpressure":     run_backpressure();
+      "reset":            run_reset();
+      "random":           run_random();
+      "locked_forward":   run_locked_forward();
+      "locked_inject":    run_locked_inject();
+      "locked_repair":    run_locked_repair();
+      "unlock_write":     run_unlock_write();
+      "locked_order":     run_locked_order();
+      "locked_states":    run_locked_states();
+      "install_priority": run_install_priority();
+      default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
 

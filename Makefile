@@ -7,7 +7,8 @@ SIGNOFF ?= signoff
 FLOW    := $(MAKE) -f flow/flow.mk
 
 .PHONY: all test ci function-checks flow-checks lint bench coverage mutants early place check-floorplan \
-        check-floorplan-selftest xcheck model synth views gds picture signoff handoff clean
+        check-floorplan-selftest check-place check-place-selftest xcheck model synth views gds picture \
+        signoff handoff clean
 
 all: place
 
@@ -15,9 +16,10 @@ all: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The test command of the README: function checks of both levels, the
-# constraints of both levels before routing, and the
-# partition through global placement with its floorplan check. The flow
-# checks run beside the function checks, and their output follows at the end.
+# constraints of both levels before routing, and the partition through global
+# placement with its floorplan and placement checks and their self-tests. The
+# flow checks run beside the function checks, and their output follows at
+# the end.
 test ci:
 	mkdir -p build/logs
 	status=0; \
@@ -29,7 +31,7 @@ test ci:
 
 function-checks: bench coverage mutants xcheck
 
-flow-checks: early check-floorplan check-floorplan-selftest
+flow-checks: early check-floorplan check-floorplan-selftest check-place check-place-selftest
 
 bench:
 	for level in $(LEVELS); do \
@@ -72,6 +74,12 @@ check-floorplan: place
 
 check-floorplan-selftest: place
 	$(FLOW) LEVEL=tdf_slice check-floorplan-selftest
+
+check-place: place
+	$(FLOW) LEVEL=tdf_slice check-place
+
+check-place-selftest: place
+	$(FLOW) LEVEL=tdf_slice check-place-selftest
 
 early: place
 	$(SIGNOFF) run signoff/tdf_slice.toml --out build/signoff/tdf_slice.early \

@@ -46,7 +46,7 @@ CHECK_ENV = PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(LEVEL) RESULTS=$(RESULTS) OBJEC
 RUN_CHECK = cd $(PROJECT_ROOT) && $(CHECK_ENV) $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: synth floorplan place cts grt route final eco gds views ci check-place \
-        check-floorplan check-floorplan-selftest report-place placed-odb \
+        check-place-selftest check-floorplan check-floorplan-selftest report-place placed-odb \
         synth-netlist scan-sim scan-sim-selftest clean-floorplan clean-place \
         clean-cts clean-route clean
 
@@ -189,22 +189,73 @@ ci: place check-place check-floorplan
 $(OBJECTS)/vars.tcl: $(PROJECT_ROOT)/flow/$(LEVEL)/config.mk $(COMMON)/settings.mk
 	$(ORFS) vars
 
+# One mode's SDC on the placed netlist: $(1) mode, $(2) SDC file, $(3) log.
+# Any STA message while the SDC is read names an object that the netlist
+# lacks, so it fails the check.
+check_sdc = $(CHECK_ENV) MODE=$(1) MODE_SDC=$(2) $(OPENROAD) -no_init -no_splash -exit $(COMMON)/check_sdc.tcl \
+              > $(3) 2>&1 || { tail $(3); exit 1; }; \
+            grep -E "^(SDC|PASS|FAIL)" $(3); \
+            if sed -n '/^SDC read begin/,/^SDC read end/p' $(3) | grep -E "(WARNING|ERROR) STA-"; then \
+              echo "FAIL $(1): the SDC names something that the netlist lacks"; exit 1; \
+            fi; \
+            grep -q "^PASS $(1)" $(3) || exit 1
+
 # A constraint that matches nothing, an unconstrained endpoint, an illegal
-# macro or an unconnected supply fails the build.
+# macro or an unconnected supply fails the build. The placement session runs
+# beside the two SDC sessions.
 check-place: $(OBJECTS)/vars.tcl
 	mkdir -p $(CHECKS)
-	for mode in $(MODES); do \
-	  log=$(CHECKS)/sdc_$$mode.log; \
-	  $(CHECK_ENV) MODE=$$mode $(OPENROAD) -no_init -no_splash -exit $(COMMON)/check_sdc.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
-	  grep -E "^(SDC|PASS|FAIL)" $$log; \
-	  if sed -n '/^SDC read begin/,/^SDC read end/p' $$log | grep -E "(WARNING|ERROR) STA-"; then \
-	    echo "FAIL $$mode: the SDC names something that the netlist lacks"; exit 1; \
-	  fi; \
-	  ! grep -q "^FAIL" $$log || exit 1; \
-	done
-	$(RUN_CHECK) $(COMMON)/check_place.tcl > $(CHECKS)/place.log 2>&1 || { tail $(CHECKS)/place.log; exit 1; }
+	$(RUN_CHECK) $(COMMON)/check_place.tcl > $(CHECKS)/place.log 2>&1 & place=$$!; \
+	( for mode in $(MODES); do \
+	    $(call check_sdc,$$mode,$(PROJECT_ROOT)/constraints/$(LEVEL).$$mode.sdc,$(CHECKS)/sdc_$$mode.log); \
+	  done ); sdc=$$?; \
+	wait $$place || { tail $(CHECKS)/place.log; exit 1; }; \
+	exit $$sdc
 	grep -E "^(PASS|FAIL)" $(CHECKS)/place.log
 	grep -q "^PASS place" $(CHECKS)/place.log
+
+# The same checks must fail, for each reason, on two copies of the placed
+# database (one with a standard cell's VDD pin cut, a standard cell unplaced
+# and a floating VSS shape, one with the tag array off its M4 tracks and a
+# data bank moved onto the other and no longer fixed) and on two copies of
+# the functional SDC (one naming a port that the netlist lacks, one without
+# the output delays of dispatch_credit). The four sessions run side by side.
+PLACE_SELFTEST := $(CHECKS)/place_selftest
+SDC_PREFIX     := $(PROJECT_ROOT)/constraints/$(LEVEL)
+
+check-place-selftest: $(OBJECTS)/vars.tcl
+	rm -rf $(PLACE_SELFTEST)
+	mkdir -p $(PLACE_SELFTEST)/stale $(PLACE_SELFTEST)/unconstrained
+	$(CHECK_ENV) SELFTEST=$(PLACE_SELFTEST) $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_place_fault.tcl
+	sed 's/fill_rsp_error fill_rsp_data/fill_rsp_error fill_rsp_parity fill_rsp_data/' $(SDC_PREFIX).common.sdc \
+	  > $(PLACE_SELFTEST)/stale/$(LEVEL).common.sdc
+	sed '/get_ports dispatch_credit\]/d' $(SDC_PREFIX).common.sdc > $(PLACE_SELFTEST)/unconstrained/$(LEVEL).common.sdc
+	for copy in stale unconstrained; do \
+	  ! cmp -s $(SDC_PREFIX).common.sdc $(PLACE_SELFTEST)/$$copy/$(LEVEL).common.sdc || exit 1; \
+	  cp $(SDC_PREFIX).func.sdc $(PLACE_SELFTEST)/$$copy/; \
+	done
+	for copy in cells macros; do \
+	  $(CHECK_ENV) RESULTS=$(PLACE_SELFTEST)/$$copy $(OPENROAD) -no_init -no_splash -exit $(COMMON)/check_place.tcl \
+	    > $(PLACE_SELFTEST)/$$copy.log 2>&1 & \
+	done; \
+	for copy in stale unconstrained; do \
+	  ( $(call check_sdc,func,$(PLACE_SELFTEST)/$$copy/$(LEVEL).func.sdc,$(PLACE_SELFTEST)/$$copy/sdc.log) ) \
+	    > $(PLACE_SELFTEST)/$$copy.log 2>&1 & \
+	done; \
+	wait
+	grep "^FAIL" $(PLACE_SELFTEST)/*.log
+	grep -q "^FAIL place: " $(PLACE_SELFTEST)/cells.log
+	grep -q "^FAIL place: " $(PLACE_SELFTEST)/macros.log
+	grep -q "^FAIL 1 supply pins are not connected" $(PLACE_SELFTEST)/cells.log
+	grep -q "^FAIL 1 instances are not placed" $(PLACE_SELFTEST)/cells.log
+	grep -q "^FAIL check_power_grid VSS" $(PLACE_SELFTEST)/cells.log
+	grep -q "^FAIL .*u_tag_array.* signal pins off the tracks" $(PLACE_SELFTEST)/macros.log
+	grep -q "^FAIL .* overlaps " $(PLACE_SELFTEST)/macros.log
+	grep -q "^FAIL .* is not fixed (PLACED)" $(PLACE_SELFTEST)/macros.log
+	grep -q "^FAIL func: the SDC names something that the netlist lacks" $(PLACE_SELFTEST)/stale.log
+	grep -q "^FAIL func: check_setup lists [0-9]* unconstrained" $(PLACE_SELFTEST)/unconstrained.log
+	grep -A1 "unconstrained endpoint" $(PLACE_SELFTEST)/unconstrained/sdc.log | grep -q "dispatch_credit"
+	@echo "PASS selftest: the placement check rejects a cut supply pin, an unplaced cell, a floating supply shape, a macro off its tracks, overlapping macros, a macro not fixed, a constraint on a missing port and an unconstrained output"
 
 check-floorplan: $(OBJECTS)/vars.tcl
 	mkdir -p $(CHECKS)

@@ -7,7 +7,6 @@ load_stage $::env(RESULTS)/3_place.odb
 
 set block    [ord::get_db_block]
 set die      [$block getDieArea]
-set grid     [[ord::get_db_tech] getManufacturingGrid]
 set failures 0
 
 proc fail {message} {
@@ -19,6 +18,46 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+
+# In ASAP7 the manufacturing grid is one database unit, so no origin can be
+# off it. A macro is judged by its signal pins instead, each of which must be
+# centred on a track of its layer.
+proc off_track_pins {inst} {
+  set block [$inst getBlock]
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid  [$block findTrackGrid $layer]
+    set box   [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre   [expr {([$box yMin] + [$box yMax]) / 2}]
+      set patterns [$grid getNumGridPatternsY]
+    } else {
+      set centre   [expr {([$box xMin] + [$box xMax]) / 2}]
+      set patterns [$grid getNumGridPatternsX]
+    }
+    set on_track 0
+    for {set index 0} {$index < $patterns} {incr index} {
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY $index] origin tracks step
+      } else {
+        lassign [$grid getGridPatternX $index] origin tracks step
+      }
+      set offset [expr {$centre - $origin}]
+      if {$offset >= 0 && $offset % $step == 0 && $offset / $step < $tracks} {
+        set on_track 1
+      }
+    }
+    if {!$on_track} {
+      incr count
+    }
+  }
+  return $count
+}
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -33,7 +72,6 @@ if {[llength $macros] == 0} {
 foreach inst $macros {
   set name [$inst getName]
   set box  [$inst getBBox]
-  lassign [$inst getOrigin] x y
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "$name is not fixed ([$inst getPlacementStatus])"
   }
@@ -41,8 +79,9 @@ foreach inst $macros {
       [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     fail "$name lies outside the die"
   }
-  if {$x % $grid != 0 || $y % $grid != 0} {
-    fail "$name origin ($x, $y) is off the manufacturing grid"
+  set off_track [off_track_pins $inst]
+  if {$off_track > 0} {
+    fail "$name has $off_track signal pins off the tracks of their layer"
   }
   foreach other $macros {
     if {[string compare [$other getName] $name] <= 0} {
@@ -70,9 +109,9 @@ if {$unplaced > 0} {
   fail "$unplaced instances are not placed"
 }
 
-set violations [check_placement -verbose]
-if {$violations > 0} {
-  fail "check_placement finds $violations violations"
+# check_placement raises an error, not a count, when it finds a violation.
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
 }
 
 # ----------------------------------------------------------------------------
@@ -110,4 +149,6 @@ foreach net [$block getNets] {
 
 if {$failures == 0} {
   puts "PASS place: [llength $macros] macros legal, placement clean, supplies connected"
+} else {
+  puts "FAIL place: $failures checks failed"
 }

@@ -6,7 +6,7 @@ source $::env(PROJECT_ROOT)/flow/common/load.tcl
 load_stage $::env(RESULTS)/3_place.odb
 
 set mode $::env(MODE)
-set sdc  $::env(PROJECT_ROOT)/constraints/$::env(LEVEL).$mode.sdc
+set sdc  $::env(MODE_SDC)
 
 # Every STA message between these markers fails the check in flow.mk.
 puts "SDC read begin"

@@ -175,7 +175,7 @@ needed for the protocol models only.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants of both levels, lock, design, bench and mutants of ECO 1, the four-state check, and beside them the partition through global placement with its floorplan and scan chain checks and the early constraint check of both levels |
+| `make test` | the CI test: lock, design, bench, coverage and mutants of both levels, the four-state check, and beside them the partition through global placement with its floorplan and scan chain checks, its placement check (constraints of both modes, supply pins and grid, unplaced cells, macro legality), the self-tests of both checks, and the early constraint check of both levels |
 | `make model` | builds and runs both Murphi models (outside CI) |
 | `make place` | the partition flow through placement |
 | `make -f flow/flow.mk LEVEL=tdf_top place` | the top flow through placement |

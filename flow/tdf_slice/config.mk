@@ -86,6 +86,10 @@ export FUNC_SDC               = $(PROJECT_ROOT)/constraints/tdf_slice.func.sdc
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 5
 
+# The routed slew of a long net can come 14% above its global-route
+# estimate, so repair_design aims 15% under the 320 ps limit.
+export SLEW_MARGIN = 15
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -396,6 +396,12 @@ eco_report design
 # buffering moves follow the design's global routes, which a routed
 # database holds only as guides, and stopped there (RSZ-0074, and a crash
 # in the estimate after buffer removal).
+#
+# A size-up on the database read from disk crashed in the global router's
+# net callback (GlobalRouter::addDirtyNet), which has no routes to mark
+# until an incremental route is open, so the repairs of this round run
+# inside one. The round closes it before it routes the whole design.
+global_route -start_incremental
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup" -skip_pin_swap -verbose
@@ -409,6 +415,7 @@ foreach inst $clock_cells {
   $inst setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -verbose
+global_route -end_incremental
 eco_report hold
 
 # ----------------------------------------------------------------------------

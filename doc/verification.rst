@@ -355,114 +355,164 @@ outputs (0 transfers in, 0 out)`` and exited with status 1.
 7 Results
 =========
 
-The results on the RTL are listed below, from ``signoff run --only bench``
-with all twelve runs (Verilator, 3.1 s of simulation in all).
+The results of release 1.2 on the RTL come from the bench checks of run R14
+(top) and run R13 (partition), both made with ``signoff run --record``. The
+result is each run's verdict in that check, and the other columns are the
+counts and figures that the bench printed at the end of the run. The runs of
+R14 are listed below. They took 3.4 s of simulation CPU time in all
+(Verilator).
 
-=======================  ======  ======  ========  =============  ====================================
-Run                      Result  Cycles  Egress    Fill requests  Figures
-=======================  ======  ======  ========  =============  ====================================
-``workload`` seed 1      pass    2,452   1,652     128            1.000 headers per cycle, 13 cycles
-``burst`` seed 2         pass    2,267   1,460     92             1.000 headers per cycle
-``miss_storm`` seed 3    pass    53,187  4,433     2,404
-``config_race`` seed 4   pass    5,725   515       78
-``invalidate`` seed 5    pass    43,469  1,290     497
-``errors`` seed 6        pass    11,400  640       228
-``backpressure`` seed 7  pass    6,163   978       104            72 transfers held
-``reset`` seed 8         pass    8,733   193       170
-``random`` seed 9        pass    8,102   1,016     237
-``random`` seed 10       pass    12,532  1,016     235
-``random`` seed 11       pass    15,922  1,016     253
-``random`` seed 12       pass    14,591  915       327
-=======================  ======  ======  ========  =============  ====================================
+====  ===========================  ======  ======  ======  =============  ==================================
+Seed  Tests                        Result  Cycles  Egress  Fill requests  Figures
+====  ===========================  ======  ======  ======  =============  ==================================
+1     ``workload``                 pass    2,448   1,652   128            1.000 headers per cycle, 13 cycles
+2     ``burst``                    pass    2,244   1,460   92             1.000 headers per cycle
+3     ``miss_storm``               pass    51,443  4,397   2,390
+4     ``config_race`` and the six  pass    19,308  1,539   233
+      tests of section 10
+5     ``invalidate`` and           pass    51,272  1,346   501
+      ``install_priority``
+6     ``errors``                   pass    11,571  646     223
+7     ``backpressure``             pass    6,215   978     94             72 transfers held
+8     ``reset``                    pass    8,733   193     170
+9     ``random``                   pass    16,100  1,043   260
+10    ``random``                   pass    23,472  1,047   287
+11    ``random``                   pass    14,545  1,039   343
+12    ``random``                   pass    17,351  950     362
+====  ===========================  ======  ======  ======  =============  ==================================
 
-The test programs were also run with seeds 100 to 111 (``miss_storm``,
-``config_race``, ``invalidate`` and ``errors``) and 100 to 109 (the other
-five), 98 runs in all, and all passed. The four-state check passed in 445
-cycles. The runs on netlists have not been made yet. Coverage is given in
-section 9.
+Run R13 (partition) ran the same list, except that seed 4 ran
+``config_race`` alone. Its other eleven runs printed the same counts and
+figures as above. Its run with seed 4 passed in 7,663 cycles, with 580 egress
+transfers and 93 fill requests. The four rounds of ``install_priority`` took
+785, 785, 70 and 785 cycles in both runs, within the bounds of section 2.2.
+
+Both runs also simulated their twelve runs on the synthesized and the final
+netlist, each from three random start states and from all ones, and every
+simulation passed. The bench, coverage and mutant checks passed in both
+runs, and again in sign-off run S2 (``make signoff``), which ended SIGNOFF
+PASS at both levels.
+
+On the bench and RTL of release 1.0, the test programs were also run with
+seeds 100 to 111 (``miss_storm``, ``config_race``, ``invalidate`` and
+``errors``) and 100 to 109 (the other five), 98 runs in all, and all passed.
+Those seeds have not been run on release 1.2. The four-state check of
+section 6 passed in sign-off run S2 in 447 cycles, with 52 transfers in and
+52 out. Coverage is given in section 9.
 
 8 Mutant results
 ================
 
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level. A mutant is caught when one of the twelve runs fails or
-hangs. The slice level is mutated in all four slices at once and tested through
-the bench of the whole filter. The figures below come from ``signoff run
---only mutants`` on both levels (337 s for the top level and 125 s for the
-slice, with four threads each). The column before gives the bench without the
-extensions of ``miss_storm``, ``config_race``, ``invalidate`` and ``errors``
-and without the checks on the fill request entry and the lock-state change.
-The draw was the same in both, because the RTL did not change. The cases of
-section 2.1 left the figures and the survivors unchanged.
+hangs. The slice level is mutated in all four slices at once and tested
+through the bench of the whole filter. Its run with seed 4 is
+``config_race`` alone, so the six tests of section 10 do not run against the
+slice's mutants. A mutant that the check's own rule takes to change only a
+RAM's idle pins, unused reads, the order of words or scan mode is set aside
+without proof and redrawn.
 
-=============  =======  ========  ========  ======
-Level          Draw     Before    After     Bar
-=============  =======  ========  ========  ======
-``tdf_top``    all      23 of 30  27 of 30  26
-``tdf_top``    control  15 of 20  19 of 20  14
-``tdf_slice``  all      26 of 30  28 of 30  26
-``tdf_slice``  control  12 of 20  20 of 20  14
-=============  =======  ========  ========  ======
+The figures below come from run R14 (top) and run R13 (partition).
 
-The former survivors are listed below with the run that now catches them and
-the check that fails. Mutant 108 of the slice is caught only by chance, in the
-random traffic at the end of ``errors``.
+=============  =======  ========  ==========  =====
+Level          Draw     Caught    Set aside   Bar
+=============  =======  ========  ==========  =====
+``tdf_top``    all      27 of 30  9, 21, 23   85%
+``tdf_top``    control  18 of 20  90          70%
+``tdf_slice``  all      28 of 30  3, 5        85%
+``tdf_slice``  control  18 of 20  none        70%
+=============  =======  ========  ==========  =====
 
-=========  ======  =====================================================  ==========================================================
-Level      Number  Change                                                 Caught by
-=========  ======  =====================================================  ==========================================================
-top        16      bit 9 of the data bank 1 write word inverted, slice 2  ``errors``, second fill for kind 3 in way 2
-top        19      egress queue left out of the lock drain                ``config_race``, fill request behind a waiting lock change
-top        26      miss entry 13 of slice 3 marked by every queue head    ``miss_storm``, joined page fetched again
-top        29      miss entry 20 of slice 3 never joined                  ``miss_storm``, verdict with every entry busy
-top        93      miss entry 6 of slice 3 never free                     ``miss_storm``, 23 of 24 fill requests outstanding
-top        102     lookup into the set of a 4 KB invalidation, slice 3    ``invalidate``, old entry read behind the invalidation
-top        104     mark of miss entry 4 of slice 0 lost                   ``miss_storm``, covered fill installed
-top        110     fill error flag of entry 9 of slice 1 reloaded         ``miss_storm``, reason 11 for a clean fill
-slice      0, 99   walk reports every set as its last                     ``invalidate``, early verdict in a reused tracker entry
-slice      23      miss entry 14 never free after its first use           ``miss_storm``, 23 of 24 fill requests outstanding
-slice      91, 98  returned fill of entry 1 or 10 not marked              ``miss_storm``, stale entry installed after the invalidation
-slice      96      entry 19 never covered by an invalidation              ``miss_storm``, covered fill installed
-slice      97      4 KB invalidation applied in every slice               ``invalidate``, page of the same number fetched again
-slice      103     entry 22 joined only when marked                       ``miss_storm``, second fill request for a line
-slice      105     entry 1 still joined in the cycle of its response      ``miss_storm``, joined miss never answered
-slice      108     entry 17 takes a response while not waiting            ``errors``, wrong verdict
-=========  ======  =====================================================  ==========================================================
+Two of the mutants set aside lie in the stage 7 register of the slice
+control, the module that release 1.2 changed. Mutant 3 of the slice inverts
+bit 11 of the constant entry that a walk loads into stage 7
+(``tdf_slice_control.v:308``), and mutant 23 of the top inverts bit 9 of a
+constant entry loaded into stage 7 of slice 3 (``tdf_slice_control.v:316``).
+Mutant 90 of the top lies in the context unit, in the enable of the clock
+gate that keeps the read data of a stalled stage 2
+(``tdf_top_context.v:179``). None of these was proved equivalent.
 
-The mutants that survive are listed below. None of them can be caught from
-the ports.
+The mutants that survive are listed below as the check reported them.
 
-=========  ======  =====================================================  ==========================================================
-Level      Number  Change                                                 Reason
-=========  ======  =====================================================  ==========================================================
-top        5       syndrome bit 0 inverted in the correction of one data  The only single-bit error that reaches a parked header is
-                   bit of tracker word 0                                  the one of injection kind 7, which always gives the same
-                                                                          syndrome, and the mutant does not misread that one.
-top        11      bit 0 of the ready-pick index forced high, slice 2     The index goes down the pipeline only with installs and
-slice      5       bit 1 of the ready-pick index inverted                 re-entries, where nothing reads it, so no output depends
-                                                                          on it. The prover does not finish on the full design.
-top        27      bit 6 of the victim LFSR stuck at 0, slice 1           It changes only the pseudo-random way of Interface,
-                                                                          section 5.3, where any way is correct.
-top        91      slice index not cleared by reset, slice 3              The slice learns the same index again from its first
-                                                                          request, and before that its cache is empty.
-slice      10      tag array enabled in every cycle                       The extra reads fall in cycles whose read data no stage
-                                                                          uses.
-=========  ======  =====================================================  ==========================================================
+=====  ======  =======  ==========================================  ======================================================
+Level  Number  Draw     Place                                       Change
+=====  ======  =======  ==========================================  ======================================================
+top    5       all      ``rtl/common/tdf_secded_dec.v:88``          ``u_tracker.u_decode0.syndrome[0]`` inverted in
+                                                                    ``syndrome == POSITION[HAMMING_WIDTH-1:0]``, in the
+                                                                    logic of ``u_tracker.u_decode0.corrected``
+top    11      all      ``rtl/slice/tdf_slice_round_robin.v:35``    ``u_slice2.u_miss_tracker.u_ready_pick.grant[1]`` stuck
+                                                                    at 1 in ``grant_index | ({INDEX_WIDTH{grant[i]}} &
+                                                                    i[INDEX_WIDTH-1:0])``, in the logic of
+                                                                    ``u_slice2.u_miss_tracker.u_ready_pick.grant_index``
+top    27      all      ``rtl/slice/tdf_slice_control.v:219``       ``u_slice1.u_control.lfsr[6]`` stuck at 0
+top    91      control  ``rtl/slice/tdf_slice_control.v:138``       ``u_slice3.reset_n`` stuck at 1 as the condition of
+                                                                    ``slice_known <= 1'b0;``, in the logic of
+                                                                    ``u_slice3.u_control.slice_index``
+top    106     control  ``rtl/slice/tdf_slice_miss_tracker.v:321``  ``state == WAITING`` stuck at 1, in the logic of
+                                                                    ``u_slice1.u_miss_tracker.g_entry[11].filled``
+slice  10      all      ``rtl/common/tdf_sram_256x128.v:16``        ``read_enable | write_enable`` stuck at 1, in the
+                                                                    logic of ``u_lookup.g_way[0].way``
+slice  31      all      ``rtl/slice/tdf_slice_miss_tracker.v:327``  ``reset_n`` stuck at 1 as the condition of
+                                                                    ``state <= FREE;``, in the logic of
+                                                                    ``u_miss_tracker.g_entry[9].state``
+slice  106     control  ``rtl/slice/tdf_slice_miss_tracker.v:317``  ``u_control.reserve`` inverted in
+                                                                    ``reserve & free_grant[i]``, in the logic of
+                                                                    ``u_miss_tracker.g_entry[23].take``
+slice  108     control  ``rtl/slice/tdf_slice_miss_tracker.v:321``  ``state == WAITING`` stuck at 1, in the logic of
+                                                                    ``u_miss_tracker.g_entry[17].filled``
+=====  ======  =======  ==========================================  ======================================================
+
+No survivor lies on a line that release 1.2 changed, and neither draw placed
+a mutant on the refusal of section 10 or on the changed install offer of
+stage 7. Of the survivors, mutant 106 of the slice comes nearest. It inverts
+``reserve``, the grant of stage 7 to a lookup, where miss entry 23 takes it,
+on a tracker line that is unchanged since release 1.0. Mutants 27 and 91 of
+the top lie in the slice control, but in the replacement LFSR and the slice
+index.
+
+Mutants 5, 11, 27 and 91 of the top and 10 of the slice make the same changes
+as the survivors of release 1.0 with those numbers, in logic that release 1.2
+left unchanged. The reasons found for them in release 1.0 are listed below.
+They were not analysed again.
+
+=========  ======  ==========================================================
+Level      Number  Reason (release 1.0)
+=========  ======  ==========================================================
+top        5       The only single-bit error that reaches a parked header is
+                   the one of injection kind 7, which always gives the same
+                   syndrome, and the mutant does not misread that one.
+top        11      The index goes down the pipeline only with installs and
+                   re-entries, where nothing reads it, so no output depends
+                   on it.
+top        27      It changes only the pseudo-random way of Interface,
+                   section 5.3, where any way is correct.
+top        91      The slice learns the same index again from its first
+                   request, and before that its cache is empty.
+slice      10      The extra reads fall in cycles whose read data no stage
+                   uses.
+=========  ======  ==========================================================
+
+Mutant 108 of the slice is the change that the bench of release 1.0 caught
+only by chance, in the random traffic at the end of ``errors``. It now
+survives, and so does mutant 106 of the top, the same change in entry 11 of
+slice 1. Mutants 31 and 106 of the slice were not among the survivors of
+release 1.0 and have not been analysed.
 
 9 Coverage
 ==========
 
-Line and branch coverage is measured by ``signoff run --only coverage``
-(``make coverage``, part of ``make test``) over the twelve runs together. A
-branch counts as covered when both arms of each ``if`` and ``?:`` and every
-``case`` item have been taken. The instances of a module count as one, so
-the four slices add up to one ``tdf_slice``. The top level counts the RTL of
-both levels, and the slice level its own modules and the shared SEC-DED
-modules. Constant functions and code that parameters switch off are not
-counted (16 points at each level). The bar is 90% of lines and 90% of
+Line and branch coverage is measured by the coverage check of ``signoff``
+(``make coverage``, part of ``make test``) over the twelve runs of each level
+together. A branch counts as covered when both arms of each ``if`` and ``?:``
+and every ``case`` item have been taken. The instances of a module count as
+one, so the four slices add up to one ``tdf_slice``. The top level counts the
+RTL of both levels, and the slice level its own modules and the shared
+SEC-DED modules. Constant functions and code that parameters switch off are
+not counted (16 points at each level). The bar is 90% of lines and 90% of
 branches at each level.
 
-The figures below come from the bench of section 2 on the RTL of section 7.
+The figures below come from run R14 (top) and run R13 (partition), on the
+RTL of section 7.
 
 =============  =================  =================  =====
 Level          Lines              Branches           Bar
@@ -528,8 +578,8 @@ in the refusal. Eight faulty copies of that RTL, made outside the project,
 were each caught by the test meant for them: a refused word forwarded
 through both stages, stage 3 only or stage 2 only, the injection cleared by
 a refused write, the drain wait skipped, the double-bit error or the valid
-bit ignored, and a refusal in ERROR. **The coverage and mutant figures of
-release 1.2 are given in the README.**
+bit ignored, and a refusal in ERROR. The coverage and mutant figures of
+release 1.2 are given in sections 8 and 9.
 
 Whether kind 5 stays armed across a refused write cannot be seen at the
 ports, because the single-bit error is corrected.

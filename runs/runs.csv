@@ -27,3 +27,7 @@ tdf_top,C6,eco1,25.9,0.0,9.6,0,0,3318,e544e95
 tdf_slice,C7,final,3.1,0.0,4.7,0,0,6203,efa17ef
 tdf_top,C7,eco,26.4,0.0,9.9,0,0,3311,efa17ef
 tdf_top,C7,eco1,25.9,0.0,9.6,0,0,3318,efa17ef
+tdf_slice,R12,final,4.5,0.0,6.2,0,0,,7f3fe74
+tdf_slice,R13,final,1.4,0.0,4.6,0,0,6209,a525592
+tdf_top,R14,final,22.6,0.0,-1.3,0,0,,a525592
+tdf_top,R14,eco,40.7,0.0,8.7,0,0,3353,b023bbf

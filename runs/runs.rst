@@ -45,16 +45,15 @@ E1a, E1b    ``e1_top_eco1.rst``            functional ECO 1 on the released top,
 C5          ``c5_clean_signoff.rst``       clean clone at ``37c9134``, stopped at the ECO's resynthesis
 C6          ``c6_clean_signoff.rst``       ``make signoff`` from a clean clone at ``e544e95``, with ECO 1
 C7          ``c7_clean_signoff.rst``       ``make signoff`` from a clean clone at ``efa17ef``, release 1.1
+R12 to R14  ``r12_release_1_2.rst``       release 1.2: both levels laid out again, and ``make signoff`` (S2)
 \-          ``tap_spread_hold_share.rst``  tap spread and hold-buffer share of the last runs
 ==========  =============================  =========================================================
 
 The layout pictures are made by ``scripts/layout_picture.py`` from the DEF of
 the run, with the M1 rails, the SRAM pins and the reserved M6 bands shown.
-``tdf_filter.png``, the README's picture, is drawn by ``make picture
-PICTURE_TOP=build/flow/tdf_top/results/asap7/tdf_top/eco1/6_final.odb`` from
-the final databases of the partition and of ECO 1 in clean run C7, release
-1.1, whose netlists are those of run R6 and of run R11 with the 84 cells of
-ECO 1. ``tdf_slice_routed.png`` shows run R6 and
+``tdf_filter.png``, the README's picture, is drawn by ``make picture``
+from the final databases of partition run R13 and of the top's ECO stage in
+run R14, release 1.2. ``tdf_slice_routed.png`` shows run R6 and
 ``tdf_top_routed.png`` run R11, drawn from R11's DEF with the kit's LEF
 files, the two SRAM LEF files and the partition abstract. The top's picture
 shows the die, the partition abstracts with their M6 power pins, the SRAMs,

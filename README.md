@@ -12,49 +12,51 @@ The whole design has 16 SRAMs.
 
 ![Routed filter](runs/tdf_filter.png)
 
-The picture shows the routed filter of release 1.1 (clean run `C7`, the
-partition and the top after ECO 1): the die outline, the four partitions
+The picture shows the routed filter of release 1.2 (runs `R13` and `R14`,
+the top after its ECO stage): the die outline, the four partitions
 with their tag arrays and data banks (dark green) and cells (blue), the
 lower pair mirrored, the spine with its context and tracker SRAMs and cells
 (ochre), and the H-tree trunk and legs (red).
 
 ## Targets and results
 
-Release 1.1 is commit `efa17ef`, tagged `release-1.1`: release 1.0 with
-functional ECO 1 on its routed top (see Release 1.1 below). `make signoff`
-on a clean clone of that commit (run `C7`, record
-[c7_clean_signoff.rst](runs/c7_clean_signoff.rst)) rebuilt release 1.0 and
-ECO 1 in 3 hours 38 minutes and gave SIGNOFF PASS on `tdf_slice` (28
-passed) and `tdf_top` (30 passed), SIGNOFF OPEN on the ECO configuration
-`tdf_top_eco1` (29 passed; only the equivalence item is open, as a tool
-item, see Status), and all 12 own checks passing on each top. Release 1.0
-is commit `a5f00dc` (clean run `C4`), tagged `release-1.0`. C7's
-final netlists of the partition and of the release 1.0 top are identical,
-byte for byte, to those of `C4` and of runs `R6` and `R11`, and its ECO 1
-netlist to trial `E1b`'s, so the release 1.0 column below is `C4`'s and
-`C7`'s alike. Records are in [runs/](runs/runs.rst), one row a run in
+Release 1.2 is commit `b6518ee`, tagged `release-1.2` (local tag). Both
+levels were laid out in a build folder that started empty, the partition
+in run `R13` and the top in run `R14`, from sources that no later commit
+changes. `make signoff` in that build (sign-off run `S2`, 20 minutes, with
+every flow stage up to date) gave SIGNOFF PASS on `tdf_slice` (29 passed)
+and on `tdf_top` (31 passed), all 12 own checks passing, and scan shift and
+the four-state check passing (record
+[r12_release_1_2.rst](runs/r12_release_1_2.rst)). No clean clone has run
+`make signoff` at this commit.
+
+Release 1.1 is commit `efa17ef` (clean run `C7`, tagged `release-1.1`):
+release 1.0 (commit `a5f00dc`, clean run `C4`, tagged `release-1.0`) with
+functional ECO 1 on its routed top, whose equivalence item stayed open as a
+tool item. Records are in [runs/](runs/runs.rst), one row a run in
 [runs/runs.csv](runs/runs.csv). Figures marked as estimates rest on the
 SRAMs' typical-only models.
 
-| Target | Limit | Release 1.1 (`C7`) | Release 1.0 (`C4`, `C7`) | Source |
+| Target | Limit | Release 1.2 (`R13`, `R14`, `S2`) | Release 1.1 (`C7`) | Source |
 |---|---|---|---|---|
 | Throughput, hits spread across slices | 1 header per cycle | 1.000 | 1.000 | bench `workload`, both levels |
 | Throughput, burst to one slice | 1 header per cycle | 1.000 | 1.000 | bench `burst` |
 | Hit latency without contention | at most 14 cycles | 13 | 13 | bench `workload` |
+| Completed miss behind set operations | installed when the operation in progress ends | 785 cycles behind 1, 2 or 5 walks, 70 behind 40 4 KB invalidations | 786, 1,555 and 3,862 cycles, and 137 | bench `install_priority` |
 | Line and branch coverage | 90% | 100% / 100%, both levels | 100% / 100%, both levels | `signoff` coverage |
-| Setup at SS / hold at FF, partition, routed | no violation | +3.1 / +4.7 ps | +3.1 / +4.7 ps | `signoff` |
-| Setup at SS / hold at FF, top, routed | no violation | +25.9 / +9.6 ps | +26.4 / +9.9 ps | `signoff` |
-| Flat timing across both levels, SS / FF | no violation | setup +3.1 / +196.9 ps, hold +15.3 / +4.7 ps | setup +3.1 / +197.4 ps, hold +14.7 / +4.7 ps | own check |
-| Slew, top | at most 0.32 ns | 0.2825 ns at SS, 0.2487 ns at FF | the same | `signoff` |
-| Clock slew | at most 60 ps | 33.4 ps partition, 42.5 ps top | the same | `signoff` |
-| Static IR drop, partition / top | 1.0% / 2.0% (3% in all) | 0.61% / 1.41% (estimates) | the same | `signoff` |
-| Insertion delay | at most 600 ps | 421.7 ps | 421.7 ps | own check |
-| Skew across the domain | at most 100 ps | 85.2 ps at SS, 49.5 ps at FF | 84.6 ps at SS, 49.4 ps at FF | own check |
-| H-tree tap spread at SS | at most 15 ps | 1.0 ps (0.9 ps at FF) | the same | own check, [record](runs/tap_spread_hold_share.rst) |
-| Hold buffers, share of cell area, partition / top | under 10% | 6.62% / 6.46% | 6.62% / 6.48% | own check |
-| SLVT cells, partition / top | at most 35% | 16.2% / 10.5% | 16.2% / 10.2% | own check |
+| Setup at SS / hold at FF, partition, routed | no violation | +1.4 / +4.6 ps | +3.1 / +4.7 ps | `signoff` |
+| Setup at SS / hold at FF, top, routed | no violation | +40.7 / +8.7 ps | +25.9 / +9.6 ps | `signoff` |
+| Flat timing across both levels, SS / FF | no violation | setup +1.4 / +198.3 ps, hold +17.5 / +4.6 ps | setup +3.1 / +196.9 ps, hold +15.3 / +4.7 ps | own check |
+| Slew, top | at most 0.32 ns | 0.2848 ns at SS, 0.2459 ns at FF | 0.2825 ns at SS, 0.2487 ns at FF | `signoff` |
+| Clock slew | at most 60 ps | 33.4 ps partition, 51.1 ps top | 33.4 ps partition, 42.5 ps top | `signoff` |
+| Static IR drop, partition / top | 1.0% / 2.0% (3% in all) | 0.61% / 1.48% (estimates) | 0.61% / 1.41% (estimates) | `signoff` |
+| Insertion delay | at most 600 ps | 435.9 ps | 421.7 ps | own check |
+| Skew across the domain | at most 100 ps | 81.5 ps at SS, 63.0 ps at FF | 85.2 ps at SS, 49.5 ps at FF | own check |
+| H-tree tap spread at SS | at most 15 ps | 0.4 ps (0.5 ps at FF) | 1.0 ps (0.9 ps at FF) | own check, [record](runs/tap_spread_hold_share.rst) |
+| Hold buffers, share of cell area, partition / top | under 10% | 6.61% / 6.93% | 6.62% / 6.46% | own check |
+| SLVT cells, partition / top | at most 35% | 13.9% / 12.9% | 16.2% / 10.5% | own check |
 | Routing and DRC, partition / top | no marker | 0 / 0 router markers, 0 / 0 DRC | the same | `signoff` |
-| Partition outline | about 3:2, 52% start | 123.984 x 84.78 um, aspect 1.46, 52.0% | the same | own check, run `R6` |
+| Partition outline | about 3:2, 52% start | 123.984 x 84.78 um, aspect 1.46, 54.9% at floorplan | 123.984 x 84.78 um, aspect 1.46, 54.8% at floorplan | own check |
 | Die | at most 64,500 um2 | 269.568 x 236.79 um, 63,831 um2 | the same | `signoff` goal |
 | Channel between partitions | at most 12 um | 10.80 um | 10.80 um | own check |
 | Scan shift, 20 chains | every bit | pass, 2,098 cycles | pass, 2,098 cycles | own simulation |
@@ -62,56 +64,62 @@ SRAMs' typical-only models.
 The measured size of the design is given below, against the specification's
 estimate, with `MISS_ENTRIES` at its maximum of 24.
 
-| Level | Placed cells, release 1.1 | Release 1.0 | SRAMs | Source |
+| Level | Placed cells, release 1.2 | Release 1.1 | SRAMs | Source |
 |---|---|---|---|---|
-| `tdf_slice`, one copy | 20,221 | 20,221 | 3 | run `C7` (`R6`) |
-| `tdf_slice`, four copies | 80,884 | 80,884 | 12 | run `C7` (`R6`) |
-| `tdf_top` | 21,038 | 20,954 | 4 | run `C7` (`E1b`, `R11`) |
-| Whole filter | 101,922 | 101,838 | 16 | about 112,000 cells and 16 SRAMs estimated |
+| `tdf_slice`, one copy | 20,162 | 20,221 | 3 | runs `R13`, `C7` |
+| `tdf_slice`, four copies | 80,648 | 80,884 | 12 | runs `R13`, `C7` |
+| `tdf_top` | 21,321 | 21,038 | 4 | runs `R14`, `C7` |
+| Whole filter | 101,969 | 101,922 | 16 | about 112,000 cells and 16 SRAMs estimated |
 
-## Release 1.1: ECO 1
+## Release 1.2
 
-Release 1.1 refuses a `CTX_WRITE` whose stream context is valid, readable
-and in CONFIG_LOCKED or RUN, with the new reason 13 (Interface
-Specification, section 4.2); release 1.0 takes such a write. The change is
-made as an ECO on the released top, whose layout is frozen: the committed
-RTL, bench and flow scripts still rebuild release 1.0, the RTL, bench and
-model changes are patches in `eco/eco1` that `make` applies to a copy in
-`build/eco1/src`, and `flow/tdf_top/eco1.tcl` adds the 84 cells of the
-change to the final database of the top (Implementation Plan, section 7.2).
-The partition is not touched. `signoff/tdf_top_eco1.toml` judges the result
-against the top's locked limits, with the patched RTL for bench, RTL and
-mutants, the resynthesized patched RTL for equivalence, a `[frozen]` table
-against the release database and the plan's goals on the frozen figures.
-The figures below are `signoff run` of `C7`; trial `E1b` (record
-`e1_top_eco1.rst`) and clean run `C6` gave the same.
+Release 1.2 is a new layout of both levels with two changes.
 
-| Figure | Release 1.0 (`C4`, `C7`) | Release 1.1 (`C7`) | Goal |
-|---|---|---|---|
-| Setup WNS at SS | +26.4 ps | +25.9 ps | no violation |
-| Hold WNS at FF | +9.9 ps | +9.6 ps | no violation |
-| Slew at SS / FF | 0.2825 / 0.2487 ns | 0.2825 / 0.2487 ns | at most 0.32 ns |
-| Frozen: ports, clock tree, placement, pins, pin order, outline | | kept | kept |
-| Cells added / moved / removed / resized | | 84 / 0 / 0 / 0 | at most 92 / 0 / 0 / 0 |
-| Nets routed again | | 564 | at most 700 |
+- **Stage 7 of the slice.** A completed miss takes stage 7 ahead of the
+  input queue as soon as the set operation in progress ends (Interface
+  Specification, section 5.4). The miss tracker chooses its offer a cycle
+  ahead, and release 1.1 allowed an install on offer only while the
+  sequencer was idle, so a miss waited behind every set operation queued
+  in its slice (about 769 cycles for each 1 GB walk). The offer is now
+  also allowed in a write cycle (`tdf_slice_control.v`). The bench test
+  `install_priority` (Verification Plan, section 2.2) fails on the
+  release 1.1 slice and passes on release 1.2: a read behind 1, 2 or 5
+  walks leaves after 785 cycles, and behind 40 4 KB invalidations after
+  70.
+- **The refusal of locked context writes** (reason 13, Interface
+  Specification, section 4.2), which release 1.1 added as ECO 1 on the
+  frozen release 1.0 top, is now part of the RTL, bench and message model,
+  and the top is synthesized and laid out with it (Implementation Plan,
+  section 7.2). The ECO's patches (`eco/eco1`), its layout script
+  (`flow/tdf_top/eco1.tcl`), its scripts in `scripts/eco`, and
+  `designs/tdf_top_eco1.json` and `signoff/tdf_top_eco1.toml` stay in the
+  tree outside the build and CI, and run at commit `efa17ef` (`make eco1`,
+  `make eco1-model`, `make eco1-probe`, `scripts/eco/release_tests.sh`,
+  `scripts/eco/equiv.sh`).
 
-The six directed tests of the change fail on the release 1.0 RTL and pass on
-the patched RTL (in `C7` as in every run since they were written), all
-twelve bench runs pass on the patched RTL, coverage stays at 100% of lines
-and branches, and the mutant check catches 27 of 30 and 19 of 20 (Verification
-Plan, section 10). The message model passes with the new rule and finds all
-of its faults (Protocol Models, section 7). The own equivalence check
-(`scripts/eco/equiv.sh`, yosys and ABC) proves the ECO's netlist equal to
-the resynthesized patched RTL, register by register, in 48 s of proof in
-`C7`.
+CI also runs the placement check of the partition (`check-place`: both
+modes' constraints on the placed netlist, macro legality, unplaced cells,
+`check_placement`, supply pins and the power grid) and its self-test,
+which must see it fail on faulty copies of the placed database and of the
+constraints.
 
-`signoff run --release` on C7's databases ends SIGNOFF PASS on `tdf_slice`
-(28 passed) and `tdf_top` (30 passed). On `tdf_top_eco1` it ends SIGNOFF
-FAIL with 29 passed, failed only on the open equivalence item, which a
-release run does not accept (2,848 s).
-`make handoff` in the clone of `C7` wrote and read back every view of the
-partition and of the top after ECO 1 (GDS, LEF, Liberty and SPEF at three
-corners, SDC of both modes) in 531 s.
+Two flow changes were needed to lay release 1.2 out (record
+[r12_release_1_2.rst](runs/r12_release_1_2.rst)). The partition's
+repair_design aims 15% under the 320 ps slew limit (`SLEW_MARGIN`),
+because one net of 53 loads came out 14% slower extracted than on its
+global route and failed the sign-off slew check in run `R12`. The top's ECO
+stage runs its first round's repairs inside an incremental global route,
+because its first size-up crashed in the global router without one.
+
+The Interface Specification also states, where a reader looks for them,
+that a `LOCK_SET` refused with reason 6 does not wait (sections 4.2 and
+10), that an `ERR_INJECT` of kind 4 to 7 leaving with reason 12 arms
+nothing (sections 2.4 and 7), how two header injections in a row apply,
+that injections of kinds 1 to 3 need an install that writes a way (section
+7), that a fill allocated after an invalidation has marked fills is
+installed (section 5.4), the six-cycle minimum of a fill response (section
+8.4), that reset disarms every injection (section 6.1), and that the
+filter holds at most 72 transfers (section 1.2).
 
 ## Status
 
@@ -121,50 +129,41 @@ constraints by mode, scan with all 20 chains shifting in the routed
 netlists, the revised floorplan (Implementation Plan, section 5, review
 findings R18 to R23), both levels routed to GDS with no router marker and no
 DRC error, the ECO stage on the routed top (Implementation Plan, section
-7.1), release 1.0 (commit `a5f00dc`, run `C4`), functional ECO 1 and
-release 1.1 (commit `efa17ef`, run `C7`). The RTL of release 1.0 is frozen
-at commit `41aaa70`; release 1.1 changes it only through the patches in
-`eco/eco1`.
+7.1), release 1.0 (commit `a5f00dc`, run `C4`), release 1.1 with functional
+ECO 1 (commit `efa17ef`, run `C7`), and release 1.2 (commit `b6518ee`,
+runs `R13`, `R14` and `S2`).
 
-Open:
+The ECO configuration `tdf_top_eco1` of release 1.1 is not part of the
+build of release 1.2, so its open equivalence item (133 of 4,065 register
+next states left undecided by `signoff`'s equivalence check, a tool item,
+record `e1_top_eco1.rst`, section 6) no longer stands in `signoff/pending`.
+At commit `efa17ef` it stays as it was. The top of release 1.2 is
+synthesized with the change, and `signoff`'s equivalence check judges it
+like every other level.
 
-- **The ECO configuration's equivalence item.** The equivalence check of
-  `signoff` leaves 133 of 4,065 register next states of `tdf_top_eco1`
-  undecided, all in the SEC-DED decoder cones. Three attempts left the same
-  133: register names aligned (3,097 s), `patience = 24` (2,813 s; the
-  check's conflict limits stay at 1,000 and 50,000), and a resynthesis of a
-  patch form that keeps the release's port and register names (2,617 s).
-  `C7` tried it again with `signoff` 1.6d and left the same 133 (3,592 s).
-  `make eco1-probe` shows the cause: any change of the flat top, even a
-  port rename, makes the flow's ABC mapping choose other XOR trees than the
-  release netlist has, and only 39.9% of the ECO top's logic in those cones
-  has a functional twin in the resynthesis, against 96.8% for the release
-  pair (record `e1_top_eco1.rst`, section 6). The item stands in
-  `signoff/pending` with a reason starting 'tool:', and the own check
-  `scripts/eco/equiv.sh` stands in for it. With that row, `tdf_top_eco1`
-  ends SIGNOFF OPEN, not SIGNOFF PASS, and `signoff run --release` on it
-  cannot pass: release 1.1 is made with this item open.
-- **Weaknesses.** The sign-off part of `make signoff` needs the machine's
-  memory to itself: in clean run `C6` three `--release` runs started beside
-  it took all 47 GB and the kernel ended a `signoff run` (record
-  `c6_clean_signoff.rst`, section 2). The message model checks a refusal
-  only through the context it leaves (Protocol Models, section 7). Whether
-  an injection of kind 5 stays armed across a refused write cannot be seen
-  at the ports (Verification Plan, section 10).
+Open, as weaknesses:
 
-Since release 1.1, commit `3cc83d9` keeps the partition's views while their
-inputs and outputs match (SHA-256 sums in `build/views/READY`), so that a
-second `make` in a finished build no longer starts the top afresh; tried on
-the build of `C6`. It changes only whether the views are written again.
-
-The CI test, `.ci/run` on a clean clone with an empty home folder, also
-runs the ECO's bench and mutants (`lock,design,bench` and `mutants` of
-`signoff/tdf_top_eco1.toml`); the ECO's coverage runs in `make signoff`
-only. A dry run of `.ci/run` on a clean clone of commit `e534fb6`, with an
-empty home folder, passed in 12 minutes 40 seconds, the ECO's mutants
-included, alone on the machine (and one of `3cc83d9` in 15 minutes, beside
-the ECO configuration's `--release` run and `make handoff` of `C7`); later
-commits change only documents.
+- The sign-off part of `make signoff` needs the machine's memory to itself:
+  in clean run `C6` three `--release` runs started beside it took all 47 GB
+  and the kernel ended a `signoff run` (record `c6_clean_signoff.rst`,
+  section 2).
+- The message model checks a refusal only through the context it leaves
+  (Protocol Models, section 7).
+- Whether an injection of kind 5 stays armed across a refused write cannot
+  be seen at the ports (Verification Plan, section 10).
+- The reference model arms injections of kind 4 to 7 when the packet is
+  taken, not at its acknowledgement. It therefore disagrees with the RTL
+  and the Interface Specification, section 7, for an `ERR_INJECT` of kind 4
+  to 7 that leaves with reason 12 (the RTL arms nothing) and for two kind-6
+  packets in a row (the RTL gives the second packet reason 12). No bench
+  run reaches either case, so the bench does not check them.
+- `install_priority` checks the order behind walks with 1, 2 and 5 walks,
+  and the round with one walk does not tell the two arbitrations apart
+  (785 against 786 cycles). The case of a tracker full of requests held
+  behind walks (about 48,000 idle cycles at egress on release 1.1) is not
+  run, because it would outlast the bench's watchdog and time limit.
+- The placement check and its self-test run on the partition only. The
+  top's placed database is not checked in CI.
 
 ## Use
 
@@ -180,17 +179,18 @@ needed for the protocol models only.
 | `make place` | the partition flow through placement |
 | `make -f flow/flow.mk LEVEL=tdf_top place` | the top flow through placement |
 | `make -f flow/flow.mk LEVEL=tdf_top eco` | the top flow to GDS with its ECO stage on the routed database |
-| `make gds` | both levels to GDS, with the partition's abstract and timing views, and the top's ECO stage (release 1.0) |
-| `make eco1` | release 1.0, then ECO 1: the patched copy, its resynthesis and `flow/tdf_top/eco1.tcl` on the final top |
-| `make eco1-model` | the message models of the patched copy |
-| `make eco1-probe` | after `make signoff`, how much of the logic that the ECO configuration's equivalence check leaves undecided has a functional twin in resyntheses of variants of the RTL (`scripts/eco/resynth_probe.sh`; a measure, not a check) |
-| `make signoff` | both levels and ECO 1 rebuilt, then side by side the scan shift simulations, the four-state checks, the ECO's release tests and own equivalence check, and `signoff run` on `tdf_slice` and, once that has ended, on `tdf_top` and `tdf_top_eco1`, then the own sign-off scripts on both tops (`scripts/signoff/run_all.sh`) |
+| `make gds` | both levels to GDS, with the partition's abstract and timing views, and the top's ECO stage |
+| `make signoff` | both levels rebuilt, then side by side the scan shift simulations of both levels, the four-state check, and `signoff run` on `tdf_slice` and, once that has ended, on `tdf_top`, then the own sign-off scripts (`scripts/signoff/run_all.sh`) |
 | `make -f scripts/signoff/signoff.mk own-checks` | the project's own sign-off scripts |
-| `make handoff` | after `make signoff`, the hand-off views of the partition and of the top after ECO 1 into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |
-| `scripts/eco/release_tests.sh` | the directed tests of ECO 1 on the release 1.0 RTL, where each must fail, and on the patched RTL |
-| `scripts/eco/equiv.sh` | own register-matched equivalence of two top netlists (yosys and ABC) |
-| `make picture` | a picture like the one above, from the final databases of the partition and of the release 1.0 top; the one above was drawn with `PICTURE_TOP=build/flow/tdf_top/results/asap7/tdf_top/eco1/6_final.odb`, the top after ECO 1 |
+| `make handoff` | after `make signoff`, the hand-off views of the partition and of the top into `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) |
+| `make picture` | the picture above, from the final databases of the partition and of the top |
 | `scripts/stage_times.sh` | wall time of every flow stage and `make signoff` step |
+
+ECO 1 of release 1.1 runs at commit `efa17ef`, where `make eco1` builds
+release 1.0 and the ECO, `make eco1-model` runs the patched message model,
+`make eco1-probe` measures the equivalence cones, and
+`scripts/eco/release_tests.sh` and `scripts/eco/equiv.sh` run its directed
+tests and own equivalence check. Its files stay in this tree.
 
 ## Documents
 

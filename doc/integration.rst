@@ -28,15 +28,23 @@ database and the partition's from the partition's final database
 
 Each section ends with a table of its figures and the run that gave each. A
 figure marked "not measured" has no measurement in these runs. The tables
-give partition run R6 (commit ``51ae0ae``), top runs R8 and R9 (commit
-``a1f8159``) and the top's final database R11 (commit ``a5f00dc``). These
-runs laid out the RTL of release 1.0. R11 keeps the geometry of R9, and R9
-that of R8, from whose clock tree database it was routed, so the geometric
-figures of run R8 hold for R11. Partition run R6 and top run R11 both pass sign-off, and
-every own check passes on the pair. ``make signoff`` on a clean clone of
-commit ``a5f00dc`` (run C4) rebuilt both levels with final netlists identical
-to those of R6 and R11, and ended with SIGNOFF PASS at both levels and every
-own check passing.
+give partition run R13 and top run R14, which laid out the RTL of release 1.2
+from the sources of commit ``a525592``, with the top's ECO stage script of
+commit ``b023bbf``. The own checks are those of run S2, in which
+``make signoff`` found the final databases of R13 and R14 up to date and
+judged them. The floorplan scripts are those of release 1.0, and the
+outlines, pins, partition origins, supply pins, SRAM origins and M6 tracks
+were read again from the final databases of R13 and R14. The ECO stage keeps
+the geometry of the top's routed database, so the top's geometric figures
+hold for both.
+
+Partition run R13 and top run R14 pass sign-off, and in run S2 both levels
+passed sign-off again with the same figures and every own check passed. The
+first sign-off of R14 failed only its levels check, because the partition's
+GDS had been written again from R13's final database after R13's sign-off.
+The figures of R14 are those of its second sign-off, which followed a new
+sign-off of the partition's GDS. The two differ only in the block's power
+and IR drop, which the first counted without the partitions.
 
 The layout of the current RTL is built by ``make signoff`` from a clean
 clone, and the block's hand-off comes from its final databases.
@@ -56,7 +64,7 @@ moves every partition origin by less than one track so that the partition's
 M5 and M6 tracks lie on the top's, and it rounds the die up to whole M5
 pitches (0.048 um) in x and whole rows in y.
 
-The outlines and their derivation are listed below. Runs R6 and R8 were
+The outlines and their derivation are listed below. Runs R13 and R14 were
 built to them (section 2.3).
 
 =====================  ======================  ===========================================
@@ -68,7 +76,7 @@ Spine                  269.568 x 56.16         90.208 to 146.368 um
 Channel                10.80                   between the partitions of a row
 =====================  ======================  ===========================================
 
-The partition positions of run R8 are listed below. The lower
+The partition positions of run R14 are listed below. The lower
 pair is mirrored so that every partition's pin edge faces the spine. A
 mirrored origin is snapped so that the copy's M6 tracks land on the top's,
 which moves it 28 nm up from the 5.40 um margin.
@@ -96,20 +104,20 @@ mirrored placement has been checked against the track grid.
 2.3 Figures
 -----------
 
-The outlines of runs R6 and R8 are given below. The utilization counts the
-placed cells and SRAMs, without taps.
+The outlines of runs R13 and R14 are given below. The utilization counts the
+placed cells and SRAMs of the partition's floorplan, without taps.
 
 ===========================  =======================  ======================
 Figure                       Value                    Source
 ===========================  =======================  ======================
-``tdf_slice`` outline        123.984 x 84.78 um       run R6
-``tdf_slice`` aspect         1.462                    own check, run R6
-``tdf_slice`` utilization    54.8%                    own check, run R6
-``tdf_top`` outline          269.568 x 236.79 um      run R8
-Partition origins            5.376 and 140.160 um     run R8
+``tdf_slice`` outline        123.984 x 84.78 um       run R13
+``tdf_slice`` aspect         1.462                    own check, run S2
+``tdf_slice`` utilization    54.9%                    own check, run S2
+``tdf_top`` outline          269.568 x 236.79 um      run R14
+Partition origins            5.376 and 140.160 um     run R14
                              (x), 5.428 and
                              146.368 um (y)
-Channels                     10.80 um, both rows      own check, run R8
+Channels                     10.80 um, both rows      own check, run S2
 ===========================  =======================  ======================
 
 3 Pin map
@@ -275,31 +283,31 @@ Port                   Dir    Width  Function
 3.3 Figures
 -----------
 
-The pins of runs R6 and R8 are given below, as read from their final
+The pins of runs R13 and R14 are given below, as read from their final
 databases. Positions are pin centres.
 
 ==================================  =========================  ===========
 Figure                              Value                      Source
 ==================================  =========================  ===========
-Block west edge                     92 M4 and 92 M6 pins,      run R8
+Block west edge                     92 M4 and 92 M6 pins,      run R14
                                     y = 92.08 to 144.53 um
-Block east edge                     273 M4 and 272 M6 pins,    run R8
+Block east edge                     273 M4 and 272 M6 pins,    run R14
                                     y = 92.17 to 144.40 um
-Block ``clk``                       M7, x = 134.736 um         run R8
-Block supply pins, M9               30 ``VDD`` and 30 ``VSS``  run R8
+Block ``clk``                       M7, x = 134.736 um         run R14
+Block supply pins, M9               30 ``VDD`` and 30 ``VSS``  run R14
                                     strap ends on the north
                                     and on the south edge
-Block supply pins, M8               25 ``VDD`` and 26 ``VSS``  run R8
+Block supply pins, M8               25 ``VDD`` and 26 ``VSS``  run R14
                                     strap ends on the west
                                     and on the east edge
-Block supply pins, M7               50 ``VDD`` and 49 ``VSS``  run R8
+Block supply pins, M7               50 ``VDD`` and 49 ``VSS``  run R14
                                     strap ends on the north
                                     and on the south edge
-Partition spine edge                397 M5 pins,               run R6
+Partition spine edge                397 M5 pins,               run R13
                                     x = 18.20 to 106.09 um
-Partition ``clk``                   M6, centre at 61.992,      run R6
+Partition ``clk``                   M6, centre at 61.992,      run R13
                                     42.39 um
-Partition supply pins               24 ``VDD`` and 24 ``VSS``  run R6
+Partition supply pins               24 ``VDD`` and 24 ``VSS``  run R13
                                     M6 shapes
 ==================================  =========================  ===========
 
@@ -339,32 +347,32 @@ The measured figures are given below.
 ==================================  =======================  ===========================
 Figure                              Value                    Source
 ==================================  =======================  ===========================
-Setup slack, block alone, SS        +26.4 ps                 ``signoff``, run R11
-Hold slack, block alone, FF         +9.9 ps                  ``signoff``, run R11
-Setup slack, partition alone, SS    +3.1 ps                  ``signoff``, run R6
-Hold slack, partition alone, FF     +4.7 ps                  ``signoff``, run R6
-Setup slack, both levels flat, SS   +3.1 ps, inside a        own check, runs R6 and R11
+Setup slack, block alone, SS        +40.7 ps                 ``signoff``, run R14
+Hold slack, block alone, FF         +8.7 ps                  ``signoff``, run R14
+Setup slack, partition alone, SS    +1.4 ps                  ``signoff``, run R13
+Hold slack, partition alone, FF     +4.6 ps                  ``signoff``, run R13
+Setup slack, both levels flat, SS   +1.4 ps, inside a        own check, run S2
                                     partition
-Setup slack, both levels flat, FF   +197.4 ps                own check, runs R6 and R11
-Hold slack, both levels flat, SS    +14.7 ps                 own check, runs R6 and R11
-Hold slack, both levels flat, FF    +4.7 ps                  own check, runs R6 and R11
-Slew, worst pin, block, SS          0.2825 ns, 0 pins over   ``signoff``, run R11
-Slew, worst pin, block, TT          0.2414 ns, 0 pins over   ``signoff``, run R11
-Slew, worst pin, block, FF          0.2487 ns, 0 pins over   ``signoff``, run R11
-Slew, worst pin, partition          0.282 ns at SS, 0 pins   ``signoff``, run R6
+Setup slack, both levels flat, FF   +198.3 ps                own check, run S2
+Hold slack, both levels flat, SS    +17.5 ps                 own check, run S2
+Hold slack, both levels flat, FF    +4.6 ps                  own check, run S2
+Slew, worst pin, block, SS          0.2848 ns, 0 pins over   ``signoff``, run R14
+Slew, worst pin, block, TT          0.2366 ns, 0 pins over   ``signoff``, run R14
+Slew, worst pin, block, FF          0.2459 ns, 0 pins over   ``signoff``, run R14
+Slew, worst pin, partition          0.259 ns at SS, 0 pins   ``signoff``, run R13
                                     over
 Slack of each port group            not measured             \-
 ==================================  =======================  ===========================
 
 The block's input budgets count from the register whose clock arrives
 nearest the mean of all registers. With the four partitions linked in, that
-mean lies later than at the block alone (392.3 ps against 368.2 ps late at
-SS in run R9), so flat timing launches the block's inputs about 24 ps later
-than the block's own sign-off does. The block's ECO stage times its input
-paths against the later reference, which took flat setup at SS from
--16.0 ps (run R9) to +3.1 ps. A die that times a filter port against its own
-clock arrival at the block's ``clk`` pin should use the block's port-register
-latency of section 5 for the block side.
+mean lies later than at the block alone (402.9 ps against 378.1 ps late at
+SS in the ECO stage of run R14), so flat timing launches the block's inputs
+about 25 ps later than the block's own sign-off does. The block's ECO stage
+therefore times its input paths against the later reference, and in run R14
+it moved the maximum input delays by 24.3 ps. A die that times a filter port
+against its own clock arrival at the block's ``clk`` pin should use the
+block's port-register latency of section 5 for the block side.
 
 5 Clock
 =======
@@ -406,37 +414,37 @@ difference.
 5.3 Figures
 -----------
 
-The clock figures of runs R6 and R11 are given below. The own checks
+The clock figures of runs R13, R14 and S2 are given below. The own checks
 read the arrivals late, with the 5% OCV derate of the SDC. The ``signoff``
 figures are the mean of early and late arrival.
 
 =============================================  ====================  ============================
 Figure                                         Value                 Source
 =============================================  ====================  ============================
-Tap arrival behind partition ``clk``, SS       171.6 to 172.7 ps     own check, runs R6 and R11
-Tap arrival, FF                                100.0 to 100.9 ps     own check, runs R6 and R11
+Tap arrival behind partition ``clk``, SS       169.5 to 169.9 ps     own check, run S2
+Tap arrival, FF                                98.5 to 98.9 ps       own check, run S2
 Tap arrival, TT                                not measured          \-
-Tap spread, SS and FF                          1.0 ps, 0.9 ps        own check, runs R6 and R11
-Insertion delay, latest flip-flop, SS          421.7 ps              own check, runs R6 and R11
-Latest flip-flop, FF                           249.0 ps              own check, runs R6 and R11
-Earliest flip-flop, SS and FF                  337.0 ps, 199.7 ps    own check, runs R6 and R11
-Skew over both levels, SS and FF               84.6 ps, 49.4 ps      own check, runs R6 and R11
-Block port registers, mean latency, SS         342.6 ps              ``signoff``, run R11
-Block port registers, mean latency, TT         253.3 ps              ``signoff``, run R11
-Block port registers, mean latency, FF         203.7 ps              ``signoff``, run R11
-Block port registers, skew, SS, TT, FF         33.7, 21.9, 19.1 ps   ``signoff``, run R11
-Partition port registers, latency, SS          217.1 ps              ``signoff``, run R6
-Partition port registers, latency, TT          159.7 ps              ``signoff``, run R6
-Partition port registers, latency, FF          128.2 ps              ``signoff``, run R6
-Partition port registers, skew, SS, TT, FF     29.1, 23.2, 20.1 ps   ``signoff``, run R6
-Clock slew, worst register pin, TT, block      42.5 ps (limit 60)    ``signoff``, run R11
-Clock slew, worst register pin, TT, partition  33.4 ps (limit 60)    ``signoff``, run R6
+Tap spread, SS and FF                          0.4 ps, 0.5 ps        own check, run S2
+Insertion delay, latest flip-flop, SS          435.9 ps              own check, run S2
+Latest flip-flop, FF                           266.2 ps              own check, run S2
+Earliest flip-flop, SS and FF                  354.3 ps, 203.2 ps    own check, run S2
+Skew over both levels, SS and FF               81.5 ps, 63.0 ps      own check, run S2
+Block port registers, mean latency, SS         352.0 ps              ``signoff``, run R14
+Block port registers, mean latency, TT         259.6 ps              ``signoff``, run R14
+Block port registers, mean latency, FF         208.0 ps              ``signoff``, run R14
+Block port registers, skew, SS, TT, FF         36.7, 25.1, 21.6 ps   ``signoff``, run R14
+Partition port registers, latency, SS          230.0 ps              ``signoff``, run R13
+Partition port registers, latency, TT          169.8 ps              ``signoff``, run R13
+Partition port registers, latency, FF          136.8 ps              ``signoff``, run R13
+Partition port registers, skew, SS, TT, FF     21.2, 17.9, 16.4 ps   ``signoff``, run R13
+Clock slew, worst register pin, TT, block      51.1 ps (limit 60)    ``signoff``, run R14
+Clock slew, worst register pin, TT, partition  33.4 ps (limit 60)    ``signoff``, run R13
 =============================================  ====================  ============================
 
-The block's port registers are the 1,161 registers behind its ports, and the
-partition's are its 544. The port-register skew is the largest offset of one
-of them from their mean latency. The partition latency counts from the
-partition's ``clk`` pin.
+The block's port registers are the 1,160 registers behind its ports in run
+R14, and the partition's are its 544 in run R13. The port-register skew is
+the largest offset of one of them from their mean latency. The partition
+latency counts from the partition's ``clk`` pin.
 
 6 Reset
 =======
@@ -457,8 +465,8 @@ Figure                                         Value                 Source
 =============================================  ====================  ============================
 Reset of 4 cycles in mid-traffic, and of 4 to   pass                  testbench run ``reset`` on
 6 cycles at each cycle of a transfer                                 RTL and final netlists, runs
-                                                                     R6 and R11
-``rst_n`` budget met, block and partition      yes                   ``signoff``, runs R6 and R11
+                                                                     R13 and R14
+``rst_n`` budget met, block and partition      yes                   ``signoff``, runs R13 and R14
 =============================================  ====================  ============================
 
 7 Scan
@@ -478,7 +486,7 @@ results folder, one line per chain with its length and its flip-flops from
 ``scan_in`` to ``scan_out``. The top flow writes the list of all 20 chains
 into its work folder, with the partition's four chains once for each copy.
 
-The chains of runs R6 and R11 are listed below.
+The chains of runs R13 and R14 are listed below.
 
 =========  ============  ==========  ==========  ==========================
 Chains     Level         In edge     Out edge    Lengths
@@ -495,13 +503,13 @@ The figures are given below.
 =============================================  ====================  ============================
 Figure                                         Value                 Source
 =============================================  ====================  ============================
-Scan flip-flops, block                         20,317                chain lists, runs R6 and R11
-Inverting chains (odd length)                  3, 4, 8, 12, 16       chain lists, runs R6 and R11
-Shift simulation, 20 chains                    pass, 2,098 cycles    own simulation, runs R6 and R11
-Setup slack in shift, SS, block                +5,645 ps             ``signoff``, run R11
-Setup slack in shift, SS, partition            +5,731 ps             ``signoff``, run R6
-Hold slack in shift, FF, block                 +9.9 ps               ``signoff``, run R11
-Hold slack in shift, FF, partition             +4.7 ps               ``signoff``, run R6
+Scan flip-flops, block                         20,317                chain lists, runs R13 and R14
+Inverting chains (odd length)                  3, 4, 8, 12, 16       chain lists, runs R13 and R14
+Shift simulation, 20 chains                    pass, 2,098 cycles    own simulation, run S2
+Setup slack in shift, SS, block                +5,621.4 ps           ``signoff``, run R14
+Setup slack in shift, SS, partition            +5,715.9 ps           ``signoff``, run R13
+Hold slack in shift, FF, block                 +8.7 ps               ``signoff``, run R14
+Hold slack in shift, FF, partition             +4.6 ps               ``signoff``, run R13
 Test patterns and fault coverage               not measured          \-
 =============================================  ====================  ============================
 
@@ -524,9 +532,9 @@ the IR figures to hold.
 
 The bump array of the revised block, derived from the rule above, has sites
 every 22.5 um in 12 columns and 10 rows, which gives 30 ``VDD`` and 30 ``VSS``
-bumps. The power sources that the flow of run R8 writes hold this array, six
-feed points for each bump, but the sign-off of run R8 did not read them
-(section 8.3).
+bumps. The power sources that the flow of run R14 writes hold this array,
+six feed points for each bump, and the block's sign-off feeds the supplies
+at the same points.
 
 8.2 IR-drop budget
 ------------------
@@ -538,14 +546,14 @@ with ideal supplies at its own feed points (the bump points for the block,
 the M6 supply pins for the partition), so the two drops add. Drop in the
 die's bumps and package is outside these figures. Sign-off takes each SRAM's
 power from its Liberty view at the bench workload. For the tracker SRAMs this
-is above the specification's IR figure (5.9 mW against 2 mW in run R8), and
-for the other SRAMs it is below (3.0 mW against 3.5 mW for the 256x64 and
-6 mW for the 256x128, in runs R6 and R8).
+is above the specification's IR figure (5.9 mW against 2 mW in run R14),
+and for the other SRAMs it is below (3.0 mW against 3.5 mW for the 256x64
+and 6 mW for the 256x128, in runs R13 and R14).
 
 8.3 Figures
 -----------
 
-The power figures of runs R6 and R8 are given below. They are
+The power figures of runs R13 and R14 are given below. They are
 estimates, because the SRAMs' power is only what their typical Liberty views
 state (section 10).
 
@@ -553,31 +561,29 @@ state (section 10).
 Figure                                         Value                 Source
 =============================================  ====================  ============================
 Bumps under the block                          30 ``VDD``, 30        power sources written by
-                                               ``VSS``               the flow, run R8
+                                               ``VSS``               the flow, run R14
 Feed points                                    180 ``VDD``, 180      power sources written by
-                                               ``VSS``               the flow, run R8
-IR drop, block, ``VDD`` and ``VSS``            1.30%, 1.41%          ``signoff``, run R11
-                                               (9.12, 9.84 mV, at
-                                               the tracker SRAMs)
-IR drop, partition, ``VDD`` and ``VSS``        0.60%, 0.61%          ``signoff``, run R6
+                                               ``VSS``               the flow, run R14
+IR drop, block, ``VDD`` and ``VSS``            1.46%, 1.48%          ``signoff``, run R14
+                                               (10.2, 10.3 mV, at
+                                               the egress port
+                                               clock buffer)
+IR drop, partition, ``VDD`` and ``VSS``        0.60%, 0.61%          ``signoff``, run R13
                                                (4.19, 4.27 mV)
-IR drop, both levels added, worst rail         2.02% at most, as     runs R6 and R11
+IR drop, both levels added, worst rail         2.09% at most, as     runs R13 and R14
                                                the sum of the two
                                                worst drops
-Power, spine, bench workload, TT               38.7 mW               ``signoff``, run R8
-Power, partition, bench workload, TT           26.2 mW               ``signoff``, run R6
-Power, whole block                             143.5 mW              sum of the spine (run R8)
-                                                                     and four partitions (run R6)
+Power, spine, bench workload, TT               38.8 mW               ``signoff``, run R14
+Power, partition, bench workload, TT           26.2 mW               ``signoff``, run R13
+Power, whole block                             143.5 mW              ``signoff``, run R14, with
+                                                                     four partitions of run R13
 =============================================  ====================  ============================
 
-The block's sign-off in run R8 read the power sources of the first die and
-stopped. Top run R9 (commit ``a1f8159``) takes the sources that the flow
-wrote for the revised block, and R11 gives the same drop after the ECO.
-The whole block's power in R11's sign-off is 143.5 mW, as in the sum. The partition's worst
-drop lies at data bank 0 (``u_lookup.u_data_bank0``) on both rails. The
-spine's figure counts each partition at 0 mW, which is all that the
-partition's timing view states, so the whole block is given as the sum of the
-two levels.
+The block's sign-off counts each partition with the 26.18 mW of the
+partition's own sign-off, which leaves 38.8 mW for the spine. The block's
+worst drop lies at the egress port clock buffer
+(``clkbuf_0_u_egress.port_clk``) on both rails, and the partition's at data
+bank 0 (``u_lookup.u_data_bank0``).
 
 9 Layers
 ========
@@ -603,7 +609,7 @@ M8, M9   supply mesh and pins only                          not used
 
 The partition keeps a third of its M6 tracks free for the block, in seven
 bands symmetric about its horizontal centre line so that the mirrored copies
-see the same bands. The partition of run R6 has 1,325 M6 tracks, and the
+see the same bands. The partition of run R13 has 1,325 M6 tracks, and the
 script reserves bands of 64 tracks (4.096 um) every 12.096 um. The middle band
 holds the ``clk`` pin. The keep-outs of both levels are listed below.
 
@@ -628,12 +634,12 @@ are the kit's ``fakeram`` and ``fakeregfile`` macros, which have a typical
 timing view only and no layout: the GDS holds empty cells of their names,
 which the die's own macros must replace.
 
-The SRAMs of runs R6 and R8 are listed below, in block coordinates.
+The SRAMs of runs R13 and R14 are listed below, in block coordinates.
 A partition SRAM's orientation is that of the SRAM inside the partition
 combined with that of the copy.
 
 ======================================================  =====================  ===========  ========================
-Instance                                                Master                 Orientation  Origin (um), runs R6, R8
+Instance                                                Master                 Orientation  Origin (um), R13 and R14
 ======================================================  =====================  ===========  ========================
 ``u_context.u_context_sram.u_macro``                    ``fakeram_256x64``     MY           12.960, 97.296
 ``u_tracker.u_header0.u_macro``                         ``fakeregfile_64x64``  MY           214.218, 104.304
@@ -700,8 +706,8 @@ is part of the repository, not of the hand-off folder. The kit's extraction
 rules have a single corner, so the SPEF files of one level are the same
 extraction.
 
-``make handoff`` was run on partition run R6 and top run R11, and again in
-the clone of clean run C4 after its ``make signoff``. Each run wrote every
+``make handoff`` has not been run on partition run R13 and top run R14. On
+the release 1.0 databases (partition run R6 and top run R11) it wrote every
 file above for both levels in 7 to 8 minutes, and read each one back: the LEF
 into OpenROAD with its pins against the netlist's ports, each Liberty with
 its pins against the ports, each SPEF for every driven net, and each SDC into

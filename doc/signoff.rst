@@ -235,29 +235,45 @@ Check                  Failure line
 7 Results
 =========
 
-The checks ran on the final databases of partition run R6 and top run R11,
-with the netlists and SPEF that ``signoff`` wrote for both, by
-``make -f scripts/signoff/signoff.mk own-checks``. The results are listed
-below.
+The checks ran in run S2, ``make signoff`` on the final databases of
+partition run R13 and top run R14 of release 1.2, with the netlists and SPEF
+that ``signoff`` wrote for both levels in the same run. Both levels passed
+``signoff`` in S2. The results are listed below.
 
 ==========================  =======  ==============================================================
 Session                     Verdict  Result
 ==========================  =======  ==============================================================
-flat_timing SS func         PASS     setup +3.1 ps, hold +14.7 ps
-flat_timing SS shift        PASS     setup +5,604.5 ps, hold +14.7 ps
-flat_timing FF func         PASS     setup +197.4 ps, hold +4.7 ps
-flat_timing FF shift        PASS     setup +5,770.1 ps, hold +4.7 ps
-insertion_delay SS func     PASS     421.7 ps, limit 600 ps
-clock_skew SS func          PASS     84.6 ps, limit 100 ps
-clock_skew FF func          PASS     49.4 ps, judged at SS only
-tap_spread SS func          PASS     1.0 ps, limit 15 ps
-tap_spread FF func          PASS     0.9 ps, judged at SS only
-slvt_share                  PASS     ``tdf_slice`` 16.2%, ``tdf_top`` 10.2%
-hold_share                  PASS     ``tdf_slice`` 6.62%, ``tdf_top`` 6.48%
-partition_outline           PASS     utilization 54.8%, aspect 1.462, channels 10.80 um
+flat_timing SS func         PASS     setup +1.4 ps, hold +17.5 ps
+flat_timing SS shift        PASS     setup +5,588.2 ps, hold +17.5 ps
+flat_timing FF func         PASS     setup +198.3 ps, hold +4.6 ps
+flat_timing FF shift        PASS     setup +5,752.4 ps, hold +4.6 ps
+insertion_delay SS func     PASS     435.9 ps, limit 600 ps
+clock_skew SS func          PASS     81.5 ps, limit 100 ps
+clock_skew FF func          PASS     63.0 ps, judged at SS only
+tap_spread SS func          PASS     0.4 ps, limit 15 ps
+tap_spread FF func          PASS     0.5 ps, judged at SS only
+slvt_share                  PASS     ``tdf_slice`` 13.9%, ``tdf_top`` 12.9%
+hold_share                  PASS     ``tdf_slice`` 6.61%, ``tdf_top`` 6.93%
+partition_outline           PASS     utilization 54.9%, aspect 1.462, channels 10.80 um
 ==========================  =======  ==============================================================
 
-The worst flat setup endpoint lies inside a partition
-(``u_slice0/u_miss_tracker.ready_request[61]``), at the partition's own
-slack. Before the top's ECO stage, flat setup at SS failed by 16.0 ps on the
-top's input paths (run R9), as the run record of R10 and R11 describes.
+Every TNS is 0.0 ps. The worst flat setup endpoint at SS lies inside a
+partition (``u_slice1/u_miss_tracker.ready_request[63]``), at the
+partition's own slack of +1.4 ps, so the flat design has almost no setup
+margin at SS. The worst flat hold endpoint at FF is an input of data bank 0
+in ``u_slice2``, also at the partition's own slack. The worst hold endpoint
+at SS is a scan input in the top's dispatch logic.
+
+The latest flip-flop at SS lies in a partition, and the skew inside one
+partition copy is 79.3 ps of the 81.5 ps over both levels. The counts behind
+the two shares are listed below.
+
+=============  ==============  ==========  ==================  ==========
+Level          Standard cells  SLVT cells  Hold cells          Hold share
+=============  ==============  ==========  ==================  ==========
+``tdf_slice``  20,162          2,801       2,181 (222.6 um2)   6.61%
+``tdf_top``    21,321          2,749       2,278 (232.5 um2)   6.93%
+=============  ==============  ==========  ==================  ==========
+
+The self-tests of section 6 ran again in S2 on the routed databases and
+passed, each with a failure line that names its planted fault.

@@ -164,6 +164,17 @@ Open, as weaknesses:
   run, because it would outlast the bench's watchdog and time limit.
 - The placement check and its self-test run on the partition only. The
   top's placed database is not checked in CI.
+- ORFS runs its GDS merge rule at every `make` call that reaches a level's
+  final stage, and the merged file differs byte for byte each time. A
+  partition sign-off made before a later `make` therefore no longer matches
+  the partition's GDS, and the top's levels check fails until the partition
+  is judged again (record `r12_release_1_2.rst`, section 4). `make signoff`
+  judges the partition after its own `make`, so it is not affected.
+- The mutant check leaves survivors at both levels (top 5, 11, 27, 91 and
+  106, partition 10, 31, 106 and 108, Verification Plan, section 8), and
+  three mutants in logic that changed in release 1.2 were set aside
+  without proof. Both levels pass the bar, but the better tests that the
+  survivors call for are not written yet.
 
 ## Use
 

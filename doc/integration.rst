@@ -706,9 +706,9 @@ is part of the repository, not of the hand-off folder. The kit's extraction
 rules have a single corner, so the SPEF files of one level are the same
 extraction.
 
-``make handoff`` has not been run on partition run R13 and top run R14. On
-the release 1.0 databases (partition run R6 and top run R11) it wrote every
-file above for both levels in 7 to 8 minutes, and read each one back: the LEF
+``make handoff`` on the final databases of partition run R13 and top run
+R14 wrote every file above for both levels in 331 s, and read each one back
+(20 read-backs): the LEF
 into OpenROAD with its pins against the netlist's ports, each Liberty with
 its pins against the ports, each SPEF for every driven net, and each SDC into
 OpenSTA with the final netlist, without a warning.

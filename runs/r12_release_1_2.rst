@@ -193,7 +193,22 @@ probes of sections 3 and 4, so they are not wall times of one run.
 6 Not run
 =========
 
-No clean clone has run ``make signoff`` at ``b6518ee``. ``signoff run
---release`` and ``make handoff`` were not run on release 1.2. The seed
-sweeps of release 1.0's bench (Verification Plan, section 7) were not
-repeated.
+No clean clone has run ``make signoff`` at ``b6518ee``. The seed sweeps of
+release 1.0's bench (Verification Plan, section 7) were not repeated.
+
+7 Release runs and hand-off
+===========================
+
+After S2, ``signoff run --release`` ran on the same databases, each into a
+folder of its own, beside the CI dry run of commit ``20577ef``. ``make
+handoff`` followed.
+
+=====================  ========  ==========================================
+Run                    Time (s)  Result
+=====================  ========  ==========================================
+``--release``          378       ``tdf_slice`` SIGNOFF PASS, 29 passed
+``--release``          652       ``tdf_top`` SIGNOFF PASS, 31 passed
+``make handoff``       331       every view of both levels written and read
+                                 back (20 read-backs)
+CI dry run             745       ``.ci/run`` on a clean clone, rc 0
+=====================  ========  ==========================================

@@ -27,8 +27,10 @@ changes. `make signoff` in that build (sign-off run `S2`, 20 minutes, with
 every flow stage up to date) gave SIGNOFF PASS on `tdf_slice` (29 passed)
 and on `tdf_top` (31 passed), all 12 own checks passing, and scan shift and
 the four-state check passing (record
-[r12_release_1_2.rst](runs/r12_release_1_2.rst)). No clean clone has run
-`make signoff` at this commit.
+[r12_release_1_2.rst](runs/r12_release_1_2.rst)). `signoff run --release`
+on the same databases then ended SIGNOFF PASS at both levels (29 and 31
+passed), and `make handoff` wrote and read back every view of both levels
+in 331 s. No clean clone has run `make signoff` at this commit.
 
 Release 1.1 is commit `efa17ef` (clean run `C7`, tagged `release-1.1`):
 release 1.0 (commit `a5f00dc`, clean run `C4`, tagged `release-1.0`) with
@@ -175,6 +177,14 @@ Open, as weaknesses:
   three mutants in logic that changed in release 1.2 were set aside
   without proof. Both levels pass the bar, but the better tests that the
   survivors call for are not written yet.
+
+The CI test, `.ci/run` on a clean clone with an empty home folder, runs
+the lock, design, bench, coverage and mutant checks of both levels, the
+four-state check, and the partition through placement with its floorplan
+and placement checks and their self-tests and the early constraint checks.
+A dry run on a clean clone of commit `20577ef` passed in 12 minutes 25
+seconds, beside `signoff run --release` of release 1.2. Later commits
+change only documents.
 
 ## Use
 

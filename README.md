@@ -182,8 +182,9 @@ The CI test, `.ci/run` on a clean clone with an empty home folder, runs
 the lock, design, bench, coverage and mutant checks of both levels, the
 four-state check, and the partition through placement with its floorplan
 and placement checks and their self-tests and the early constraint checks.
-A dry run on a clean clone of commit `20577ef` passed in 12 minutes 25
-seconds, beside `signoff run --release` of release 1.2. Later commits
+A dry run on a clean clone of commit `84f414b` passed in 9 minutes 58
+seconds, alone on the machine, and one of commit `20577ef` in 12 minutes
+25 seconds, beside `signoff run --release` of release 1.2. Later commits
 change only documents.
 
 ## Use
